@@ -25,7 +25,8 @@ SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAIN_FILE ?= $(RESULTS)/scan_chains.txt
 SCAN_CHAINS ?= 16
 
-BIST_RUNS := bist-fault-rtl-good bist-fault-rtl-stuck bist-fault-netlist-good bist-fault-netlist-stuck
+BIST_RUNS := bist-fault-rtl-good bist-fault-rtl-stuck bist-fault-netlist-good bist-fault-netlist-stuck \
+  bist-fault-final-good bist-fault-final-stuck
 OWN_CHECKS := check-current-density check-clock-trunk check-latency check-utilization four-state bist-fault scan-shift
 GOOD_CASES := check-current-density-case check-clock-trunk-case check-latency-case scan-shift-case
 BAD_CASES := $(addsuffix -bad,$(OWN_CHECKS))
@@ -39,7 +40,7 @@ logged = $(1) > $(2) 2>&1; status=$$?; grep -v -e '^ *Time:' -e '^\[INFO' $(2) |
 need = $(if $(value $(1)),,$(error $(1) is not set: tools/tools.mk must include tools/$(2)))
 
 .PHONY: own-checks own-checks-cases $(OWN_CHECKS) $(GOOD_CASES) $(BAD_CASES) \
-  four-state-rtl four-state-netlist $(BIST_RUNS)
+  four-state-rtl four-state-netlist four-state-final $(BIST_RUNS)
 
 own-checks:
 	@failed=""; \
@@ -103,11 +104,12 @@ check-utilization-bad:
 # four-state reset simulation
 four_state_design_rtl = $(CHECK_RTL)
 four_state_design_netlist = $(SIM_NETLIST)
+four_state_design_final = $(SCAN_NETLIST)
 four_state_design_bad = tests/cases/four_state/unreset_valid.sv
 
-four-state: four-state-rtl four-state-netlist
+four-state: four-state-rtl four-state-netlist four-state-final
 
-four-state-rtl four-state-netlist four-state-bad: four-state-%:
+four-state-rtl four-state-netlist four-state-final four-state-bad: four-state-%:
 	$(call need,FOUR_STATE_SIM,four_state.mk)
 	@echo "$@:"
 	@mkdir -p $(CHECKS)/four_state
@@ -119,6 +121,7 @@ four-state-rtl four-state-netlist four-state-bad: four-state-%:
 # memory BIST with good banks and with a stuck bit in one bank
 bist_design_rtl = $(CHECK_RTL)
 bist_design_netlist = $(SIM_NETLIST)
+bist_design_final = $(SCAN_NETLIST)
 bist_memory_good = $(SRAM_MODELS)
 bist_memory_stuck = $(BIST_FAULT) tests/bist_fault/faulty_sram.sv
 
@@ -128,7 +131,8 @@ $(BIST_RUNS): bist-fault-%:
 	$(call need,BIST_FAULT_SIM,bist_fault.mk)
 	@echo "$@:"
 	@mkdir -p $(CHECKS)/bist_fault
-	@test -f $(lastword $(bist_design_$(firstword $(subst -, ,$*)))) || { echo "bist fault: CANNOT RUN, no design"; exit 2; }
+	@test -f $(lastword $(bist_design_$(firstword $(subst -, ,$*)))) || \
+	  { echo "bist fault: CANNOT RUN, no $(lastword $(bist_design_$(firstword $(subst -, ,$*))))"; exit 2; }
 	@printf '%s\n' $(CELL_MODELS) $(bist_design_$(firstword $(subst -, ,$*))) $(bist_memory_$(lastword $(subst -, ,$*))) \
 	  tests/bist_fault/bist_fault_tb.sv > $(CHECKS)/bist_fault/$*.f
 	@$(call logged,$(call BIST_FAULT_SIM,$(CHECKS)/bist_fault/$*.f),$(CHECKS)/bist_fault/$*.log)
