@@ -64,6 +64,9 @@ module bist_fault_tb;
     rst_n = 1'b1;
     repeat (20) @(posedge core_clk);
     spi_read(BUFFERS, banks);
+    if ($isunknown(banks) || banks < 6 || banks > 10) begin
+      $fatal(1, "bist fault: FAIL, BUFFERS reads %h, not 6 to 10", banks);
+    end
     if (EXPECTED_BANK >= int'(banks)) begin
       $fatal(1, "bist fault: CANNOT RUN, bank %0d is not among the %0d banks", EXPECTED_BANK, banks);
     end
@@ -88,8 +91,21 @@ module bist_fault_tb;
     expect_field("bist_refused", status[7], 1'b0);
     expect_field("bist_pass", status[8], EXPECTED_BANK < 0);
     expect_field("BIST_RESULT", result, expected_result);
+
+    // one line per bank from its BIST_RESULT bit
+    for (int bank = 0; bank < int'(banks); bank++) begin
+      if (result[bank] === (bank == EXPECTED_BANK)) begin
+        $display("bank %0d %s March C-, as expected", bank, result[bank] ? "fails" : "passes");
+      end else begin
+        errors++;
+        $display("bank %0d %s March C-, expected to %s (wrong)", bank,
+                 result[bank] === 1'b1 ? "fails" : result[bank] === 1'b0 ? "passes" : "has an unknown result in",
+                 bank == EXPECTED_BANK ? "fail" : "pass");
+      end
+    end
+
     if (errors != 0) begin
-      $fatal(1, "bist fault: FAIL, %0d fields differ after %0d us (%0d banks, %s)", errors, polls * 10, banks,
+      $fatal(1, "bist fault: FAIL, %0d fields or banks differ after %0d us (%0d banks, %s)", errors, polls * 10, banks,
              EXPECTED_BANK < 0 ? "no stuck bit" : $sformatf("stuck bit in bank %0d", EXPECTED_BANK));
     end
     $display("bist fault: PASS, %0d banks, %s", banks,
