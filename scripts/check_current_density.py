@@ -13,6 +13,10 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 PLACEMENT = ("PLACED", "FIXED", "COVER")
 BIN = 20000
 SHOWN = 10
+SIDES = ("west", "east", "south", "north")
+
+Item = collections.namedtuple("Item", "layer milliamperes size start end via where")
+Grid = collections.namedtuple("Grid", "connections wires shapes sites")
 
 
 class CannotRun(Exception):
@@ -240,7 +244,7 @@ def read_special_net(body, net, vias):
         connections.append((words[at + 1].replace("\\", ""), words[at + 2]))
         at += 4
     wires, placed = [], []
-    layer, width, last = None, 0, None
+    layer, width, last, shape = None, 0, None, ""
     while at < len(words):
         word = words[at]
         following = words[at + 1] if at + 1 < len(words) else ""
@@ -248,12 +252,15 @@ def read_special_net(body, net, vias):
             at += 1
         elif word in ("ROUTED", "FIXED", "COVER", "SHIELD", "NEW"):
             at += 2 if word == "SHIELD" else 1
-            layer, width, last = words[at], int(words[at + 1]), None
+            layer, width, last, shape = words[at], int(words[at + 1]), None, ""
             at += 2
-        elif word == "+" and following in ("SHAPE", "STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN"):
+        elif word == "+" and following == "SHAPE":
+            shape = words[at + 2]
+            at += 3
+        elif word == "+" and following in ("STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN"):
             at += 3
         elif word == "+" and following == "RECT":
-            wires.append((words[at + 2], box_of(numbers_in(words[at + 3:at + 9]))))
+            wires.append((words[at + 2], box_of(numbers_in(words[at + 3:at + 9])), shape))
             at += 9
         elif word == "(":
             end = words.index(")", at)
@@ -264,9 +271,9 @@ def read_special_net(body, net, vias):
             if last is not None and width > 0:
                 half = width // 2
                 if x == last[0]:
-                    wires.append((layer, (x - half, min(y, last[1]) - extension, x + half, max(y, last[1]) + extension)))
+                    wires.append((layer, (x - half, min(y, last[1]) - extension, x + half, max(y, last[1]) + extension), shape))
                 elif y == last[1]:
-                    wires.append((layer, (min(x, last[0]) - extension, y - half, max(x, last[0]) + extension, y + half)))
+                    wires.append((layer, (min(x, last[0]) - extension, y - half, max(x, last[0]) + extension, y + half), shape))
                 else:
                     raise CannotRun(f"special net {net}: a diagonal wire on {layer}")
             last = (x, y)
@@ -344,6 +351,10 @@ class Layout:
         units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
         if not units or units.group(1) != "1000":
             raise CannotRun(f"{path}: only UNITS DISTANCE MICRONS 1000 is read")
+        die = re.search(r"^\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+        if not die:
+            raise CannotRun(f"{path} has no rectangular DIEAREA")
+        self.die = box_of([int(value) for value in die.groups()])
         self.parts = sections(text)
         if "SPECIALNETS" not in self.parts:
             raise CannotRun(f"{path} has no SPECIALNETS")
@@ -361,7 +372,7 @@ class Layout:
         """Wire, via and pin shapes of a supply net, and the cut sites of its vias."""
         connections, wires, placed = read_special_net(self.parts["SPECIALNETS"], net, self.vias)
         shapes = Shapes()
-        for layer, box in wires + read_pins(self.parts.get("PINS", ""), net):
+        for layer, box in [(layer, box) for layer, box, _ in wires] + read_pins(self.parts.get("PINS", ""), net):
             shapes.add(layer, box)
         wanted = collections.defaultdict(set)
         for instance, pin in connections:
@@ -385,21 +396,13 @@ class Layout:
             for layer, count in collections.Counter(layer for layer, _ in moved if self.layers.get(layer, {}).get("type") == "CUT").items():
                 whole = (min(box[0] for box in metal), min(box[1] for box in metal), max(box[2] for box in metal), max(box[3] for box in metal))
                 sites.add(layer, whole, (name, count, (x, y)))
-        return shapes, sites
+        return Grid(set(connections), wires, shapes, sites)
 
 
-def measure(layout, net, path, share):
-    """{layer: (items, worst value, share of the LEF limit, where)}, the items over the share, and rows on no shape."""
-    shapes, sites = layout.net(net)
-    worst, over, unmatched = {}, [], []
+def measure(layout, grid, net, path):
+    """Every segment and via of the sign-off current data with its width or cut count, and the rows on no shape."""
+    items, unmatched = [], []
     via_rows = collections.defaultdict(list)
-
-    def judge(layer, value, where):
-        percent = value / layout.limit(layer) * 100
-        items, *kept = worst.get(layer, (0, 0.0, -1.0, ""))
-        worst[layer] = (items + 1, value, percent, where) if percent > kept[1] else (items + 1, *kept)
-        if percent > share:
-            over.append((percent, net, layer, where))
 
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
@@ -420,30 +423,156 @@ def measure(layout, net, path, share):
             if row[0] == row[3]:
                 if row[0] not in layout.routing:
                     raise CannotRun(f"{path}:{number}: {row[0]} is no routing layer of the LEF")
-                width = cross_section(shapes, row[0], start, end)
+                width = cross_section(grid.shapes, row[0], start, end) / 1000
                 if width <= 0:
                     unmatched.append(f"{net} {row[0]} {place}")
                     continue
-                judge(row[0], milliamperes / (width / 1000), f"{width / 1000:g} um wide at {place}")
+                items.append(Item(row[0], milliamperes, width, start, end, None, f"{width:g} um wide at {place}"))
             else:
                 cut = layout.between.get(frozenset((row[0], row[3])))
                 if cut is None:
                     raise CannotRun(f"{path}:{number}: {row[0]} and {row[3]} are not adjacent routing layers")
                 # the solver may join a via to the nearest node of a wire beside it, so the via need only touch the span of the row
-                found = sites.overlapping(cut, box_of([*start, *end]))
+                found = grid.sites.overlapping(cut, box_of([*start, *end]))
                 if not found:
                     unmatched.append(f"{net} {row[0]}-{row[3]} {place}")
                     continue
                 nearest = min(found, key=lambda site: math.dist(site[2], start) + math.dist(site[2], end))
                 via_rows[cut, nearest].append(milliamperes)
-    if not worst and not via_rows:
+    if not items and not via_rows:
         raise CannotRun(f"{path} holds no segment")
 
     # the solver splits a via into a few rows, and each row is taken to carry an equal share of the cuts
     for (cut, (name, cuts, point)), currents in via_rows.items():
         per_cut = min(max(currents) * len(currents) / cuts, sum(currents))
-        judge(cut, per_cut, f"{name}, {cuts} cuts in {len(currents)} rows at ({point[0] / 1000:g}, {point[1] / 1000:g})")
-    return worst, over, unmatched
+        where = f"{name}, {cuts} cuts in {len(currents)} rows at ({point[0] / 1000:g}, {point[1] / 1000:g})"
+        items.append(Item(cut, per_cut * cuts, cuts, point, point, name, where))
+    return items, unmatched
+
+
+def percent(layout, item):
+    return item.milliamperes / item.size / layout.limit(item.layer) * 100
+
+
+def summarize(layout, items):
+    """{layer: (items, worst item, its share of the LEF limit)}"""
+    worst = {}
+    for item in items:
+        value = percent(layout, item)
+        count, kept, kept_value = worst.get(item.layer, (0, None, -1.0))
+        worst[item.layer] = (count + 1, item, value) if value > kept_value else (count + 1, kept, kept_value)
+    return worst
+
+
+# supply pads
+
+def local(point, side):
+    """A point turned so that the pad row lies west of the core, across first, along second."""
+    x, y = point
+    return {"west": (x, y), "east": (-x, y), "south": (y, x), "north": (-y, x)}[side]
+
+
+def local_box(box, side):
+    return box_of([*local(box[:2], side), *local(box[2:], side)])
+
+
+def find_pads(layout, masters):
+    """Each placed pad of the masters, with its side and the core-side shapes of the pins that reach its bond edge."""
+    pads = []
+    for master in masters:
+        view = layout.macros.get(master)
+        if view is None:
+            raise CannotRun(f"no LEF file gives the pad {master}")
+        names = sorted(name for name, (kind, _, _) in layout.components.items() if kind == master)
+        if not names:
+            raise CannotRun(f"the DEF places no {master}")
+        for name in names:
+            _, origin, orient = layout.components[name]
+            outline = turned((0, 0, *view["size"]), orient, origin, view["size"])
+            side = min(SIDES, key=lambda side: local_box(outline, side)[0] - local_box(layout.die, side)[0])
+            edge = local_box(outline, side)[0]
+            pins = {}
+            for pin, shapes in view["pins"].items():
+                placed = [(layer, turned(box, orient, origin, view["size"])) for layer, box in shapes]
+                if any(local_box(box, side)[0] == edge for _, box in placed):
+                    pins[pin] = [(layer, box) for layer, box in placed if local_box(box, side)[0] > edge]
+            pads.append({"name": name, "side": side, "outline": outline, "edge": edge, "pins": pins, "net": None})
+    return pads
+
+
+def inside(low, value, high):
+    return low <= value <= high
+
+
+def covers(box, point):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def judge_pad(layout, grid, pad, items, reach):
+    """The pad's current, the straps that join its row to the ring, and the worst items on the way."""
+    side, name, net = pad["side"], pad["name"], pad["net"]
+    core = [(layer, local_box(box, side)) for layer, box in pad["pins"][pad["pin"]]]
+    if not core:
+        raise CannotRun(f"{name}: pin {pad['pin']} has no shape on the core side")
+    rings = [(layer, local_box(box, side)) for layer, box, shape in grid.wires if shape == "RING"]
+    facing = [(layer, box) for layer, box in rings if box[3] - box[1] > box[2] - box[0]]
+    if not facing:
+        raise CannotRun(f"{net} has no ring wire along the {side} side")
+    outer = min(box[0] for _, box in facing)
+    facing = [(layer, box) for layer, box in facing if box[0] == outer]
+    inner = max(box[2] for _, box in facing)
+    start = min(box[0] for _, box in core)
+    outline = local_box(pad["outline"], side)
+    low = max(outline[1] - reach, min(box[1] for _, box in facing))
+    high = min(outline[3] + reach, max(box[3] for _, box in facing))
+
+    straps = [(layer, box) for layer, box, shape in grid.wires if shape != "RING"
+              and local_box(box, side)[0] < outer <= local_box(box, side)[2]
+              and local_box(box, side)[1] <= high and local_box(box, side)[3] >= low]
+    ring_layers = {layer for layer, _ in facing}
+
+    current = 0.0
+    found = {"wire": None, "via": None, "ring": None}
+    for item in items:
+        first, last = local(item.start, side), local(item.end, side)
+        if item.via is None and inside(outline[1], first[1], outline[3]) and inside(outline[1], last[1], outline[3]) \
+                and min(first[0], last[0]) < pad["edge"] <= max(first[0], last[0]):
+            current += item.milliamperes
+            continue
+        if not (inside(low, first[1], high) and inside(low, last[1], high)
+                and inside(start, first[0], inner) and inside(start, last[0], inner)):
+            continue
+        middle = ((item.start[0] + item.end[0]) // 2, (item.start[1] + item.end[1]) // 2)
+        if item.via is not None:
+            metals = {layer for layer, _ in layout.vias[item.via] if layout.layers.get(layer, {}).get("type") != "CUT"}
+            if not any(layer in metals and covers(box, item.start) for layer, box in straps):
+                continue
+            part = "via"
+        elif min(first[0], last[0]) < outer or any(layer == item.layer and covers(box, middle) for layer, box in straps):
+            part = "wire"
+        # rows across the ring only spread the current of a via array, so the ring is judged on the rows along it
+        elif item.layer in ring_layers and min(first[0], last[0]) >= outer and abs(last[1] - first[1]) > abs(last[0] - first[0]):
+            part = "ring"
+        else:
+            continue
+        if found[part] is None or percent(layout, item) > percent(layout, found[part]):
+            found[part] = item
+
+    problems = []
+    if current <= 0:
+        problems.append(f"no current enters {name} across its bond edge in the sign-off data")
+    if not straps:
+        problems.append(f"no strap joins {name} to the {net} ring within {reach / 1000:g} um of it")
+    elif None in found.values():
+        parts = ", ".join(part for part, item in found.items() if item is None)
+        problems.append(f"the sign-off data has no current on the {parts} of the connection of {name}")
+    return {"pad": pad, "milliamperes": current, "straps": len(straps), "found": found, "problems": problems}
+
+
+def print_table(titles, rows):
+    widths = [max(len(row[column]) for row in rows + [titles]) for column in range(len(titles) - 1)]
+    for row in [titles] + rows:
+        print("  ".join(value.ljust(widths[column]) for column, value in enumerate(row[:-1])) + "  " + row[-1])
 
 
 def main():
@@ -454,49 +583,113 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, then the pad and macro LEFs")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--share", type=float, default=48.0, help="percent of the LEF limit allowed at the workload's power")
+    parser.add_argument("--scale", type=float, default=1.25, help="power of the pad section as a multiple of the workload's")
+    parser.add_argument("--pads", nargs="*", default=[], help="masters of the core supply pads, each reported on its own")
+    parser.add_argument("--reach", type=float, default=160.0, help="um along the pad row on each side of a pad")
     args = parser.parse_args()
 
-    rows, over, unmatched = [], [], []
+    rows, over, unmatched, reports = [], [], [], []
     try:
         path = args.layout or tomllib.loads(pathlib.Path(args.config).read_text())["files"]["def"]
         layout = Layout(path, args.lef)
+        pads = find_pads(layout, args.pads)
         for net in args.nets:
+            grid = layout.net(net)
+            mine = []
+            for pad in pads:
+                pins = [pin for pin in pad["pins"] if (pad["name"], pin) in grid.connections or ("*", pin) in grid.connections]
+                if pins and pad["net"] is not None or len(pins) > 1:
+                    raise CannotRun(f"{pad['name']}: more than one supply pin on its bond edge")
+                if pins:
+                    pad["net"], pad["pin"] = net, pins[0]
+                    mine.append(pad)
+
             stem = re.sub(r"[^\w.!-]", "_", net)
-            csv_path = pathlib.Path(args.ir) / f"{stem}.current.csv"
-            worst, net_over, net_unmatched = measure(layout, net, csv_path, args.share)
+            items, net_unmatched = measure(layout, grid, net, pathlib.Path(args.ir) / f"{stem}.current.csv")
+            worst = summarize(layout, items)
             for layer in sorted(worst, key=lambda layer: layout.layers[layer]["order"]):
-                items, value, percent, where = worst[layer]
+                count, item, value = worst[layer]
                 unit = "mA/cut" if layout.layers[layer]["type"] == "CUT" else "mA/um"
-                rows.append((net, layer, str(items), f"{value:.4g}", f"{layout.limit(layer) * args.share / 100:.4g} {unit}",
-                             f"{percent:.1f}%", where))
-            over += net_over
+                rows.append((net, layer, str(count), f"{item.milliamperes / item.size:.4g}",
+                             f"{layout.limit(layer) * args.share / 100:.4g} {unit}", f"{value:.1f}%", item.where))
+            over += [(percent(layout, item), net, item.layer, item.where) for item in items if percent(layout, item) >= args.share]
             unmatched += net_unmatched
+            reports += [judge_pad(layout, grid, pad, items, round(args.reach * 1000)) for pad in mine]
+            del items
+        for pad in pads:
+            if pad["net"] is None:
+                raise CannotRun(f"{pad['name']}: no pin on its bond edge is on {', '.join(args.nets)}")
     except (CannotRun, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"current density: CANNOT RUN: {error}")
         return 2
 
-    titles = ("net", "layer", "items", "worst", "limit", "of LEF", "worst item")
-    widths = [max(len(row[column]) for row in rows + [titles]) for column in range(6)]
-    for row in [titles] + rows:
-        print("  ".join(value.ljust(widths[column]) for column, value in enumerate(row[:6])) + "  " + row[6])
-    for percent, net, layer, where in sorted(over, reverse=True)[:SHOWN]:
-        print(f"over: {net} {layer} at {percent:.1f}% of the LEF limit, {where}")
+    print_table(("net", "layer", "items", "worst", "limit", "of LEF", "worst item"), rows)
+    for value, net, layer, where in sorted(over, reverse=True)[:SHOWN]:
+        print(f"over: {net} {layer} at {value:.1f}% of the LEF limit, {where}")
     if len(over) > SHOWN:
         print(f"over: {len(over) - SHOWN} more")
     for text in unmatched[:SHOWN]:
         print(f"no shape: {text}")
 
+    status = 0
+    top = max(rows, key=lambda row: float(row[5].rstrip("%")))
+    count = sum(int(row[2]) for row in rows)
+    summary = f"worst {top[5]} of the LEF limit on {top[1]} of {top[0]}, limit {args.share:g}%"
     if unmatched:
         print(f"current density: CANNOT RUN: {len(unmatched)} rows lie on no wire, via or pin of the DEF")
+        status = 2
+    elif over:
+        print(f"current density: FAIL on {len(over)} of {count} segments and vias, {summary}")
+        status = 1
+    else:
+        print(f"current density: PASS on {count} segments and vias, {summary}")
+    if not args.pads:
+        return status
+
+    # supply pads at the scaled power
+    limit = args.share * args.scale
+    print()
+    print(f"supply pads at {args.scale:g} times the workload's power, against {limit:g}% of the LEF limit")
+    table, failed, problems = [], [], []
+    for report in sorted(reports, key=lambda report: (report["pad"]["net"], report["pad"]["name"])):
+        pad = report["pad"]
+        lead = [pad["name"], pad["side"], pad["net"], f"{report['milliamperes']:.3f}",
+                f"{report['milliamperes'] * args.scale:.3f}", str(report["straps"])]
+        for part in ("wire", "via", "ring"):
+            item = report["found"][part]
+            if item is None:
+                table.append(lead + [part, "-", "-", "-", "-", "-", ""])
+            else:
+                share = percent(layout, item) * args.scale
+                size = f"{item.size} cuts" if item.via else f"{item.size:g} um"
+                middle = ((item.start[0] + item.end[0]) / 2000, (item.start[1] + item.end[1]) / 2000)
+                table.append(lead + [part, item.layer, size, f"{item.milliamperes * args.scale:.3f}",
+                                     f"{layout.limit(item.layer) * item.size:.4g}", f"{share:.1f}%",
+                                     f"({middle[0]:g}, {middle[1]:g})"])
+                if share >= limit:
+                    failed.append((pad["name"], f"{pad['name']} {part} {item.layer} at {share:.1f}%"))
+            lead = [""] * len(lead)
+        problems += report["problems"]
+    print_table(("pad", "side", "net", "mA", f"x{args.scale:g}", "straps", "part", "layer", "size", f"mA x{args.scale:g}",
+                 "limit mA", "of LEF", "at"), table)
+    for _, text in failed:
+        print(f"over: {text}")
+    for text in problems:
+        print(f"missing: {text}")
+
+    scaled = [(percent(layout, item) * args.scale, report["pad"]["name"], item.layer)
+              for report in reports for item in report["found"].values() if item is not None]
+    summary = (f"worst {max(scaled)[0]:.1f}% of the LEF limit on {max(scaled)[2]} at {max(scaled)[1]}" if scaled
+               else "nothing measured") + f", limit {limit:g}%"
+    if problems:
+        unclear = len({report["pad"]["name"] for report in reports if report["problems"]})
+        print(f"pad connections: CANNOT RUN on {unclear} of {len(reports)} pads, {summary}")
         return 2
-    top = max(rows, key=lambda row: float(row[5].rstrip("%")))
-    items = sum(int(row[2]) for row in rows)
-    summary = f"worst {top[5]} of the LEF limit on {top[1]} of {top[0]}, limit {args.share:g}%"
-    if over:
-        print(f"current density: FAIL on {len(over)} of {items} segments and vias, {summary}")
-        return 1
-    print(f"current density: PASS on {items} segments and vias, {summary}")
-    return 0
+    if failed:
+        print(f"pad connections: FAIL on {len({name for name, _ in failed})} of {len(reports)} pads, {summary}")
+        return max(status, 1)
+    print(f"pad connections: PASS on {len(reports)} pads, {summary}")
+    return status
 
 
 if __name__ == "__main__":
