@@ -86,11 +86,17 @@ module chakwal_tb;
   // clocks
 
   bit sym_clk_running = 1;
+  bit core_clk_held = 0;
+  bit sym_clk_held = 0;
 
   initial begin
     core_clk = 1'b0;
     #1;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!core_clk_held)
+        core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -98,7 +104,7 @@ module chakwal_tb;
     #3.3;
     forever begin
       #(SYM_PERIOD / 2.0);
-      if (sym_clk || sym_clk_running)
+      if (!sym_clk_held && (sym_clk || sym_clk_running))
         sym_clk = ~sym_clk;
     end
   end
@@ -107,6 +113,7 @@ module chakwal_tb;
 
   int gap_left = 0;
   longint taken_at_write;
+  bit scan_test = 0;
 
   initial begin
     int cycles;
@@ -114,6 +121,8 @@ module chakwal_tb;
     sym_data = '0;
     forever begin
       @(posedge sym_clk);
+      if (scan_test)
+        continue;
       if (sym_valid && rst_n)
         model.capture(sym_data, $realtime);
       #1;
@@ -151,7 +160,7 @@ module chakwal_tb;
       model.transmit_hold();
       board.holding = 1;
     end
-    if (rst_n)
+    if (rst_n && !scan_test)
       model.tick($realtime, core_period);
   end
 
@@ -184,7 +193,9 @@ module chakwal_tb;
   int words_seen = 0;
 
   always @(negedge core_clk) begin
-    if (!rst_n) begin
+    if (scan_test) begin
+      previous_out_clk = 0;
+    end else if (!rst_n) begin
       reset_cycles++;
       if (reset_cycles > 2 && (out_clk !== 1'b0 || out_valid !== 1'b0 || out_sof !== 1'b0 ||
                                out_err !== 1'b0 || spi_miso !== 1'b0))
@@ -1055,6 +1066,58 @@ module chakwal_tb;
     spi_write(ADDR_CHANNEL_MAP + 8'd31, 32'h105);
   endtask
 
+  // scan outputs in test mode
+
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam int FLUSH_SHIFTS = 1024;
+  localparam int CHECKED_SHIFTS = 64;
+
+  // once zeros have been shifted through the longest chain (383 flops), every
+  // scan output on out_data reads zero. test_mode changes only with the clocks
+  // stopped, and a chip reset follows because shifting leaves scan values behind.
+  task automatic check_scan_outputs();
+    int wrong;
+    @(negedge core_clk);
+    core_clk_held = 1;
+    @(negedge sym_clk);
+    sym_clk_held = 1;
+    scan_test = 1;
+    sym_valid = 1'b0;
+    sym_data = '0;
+    #(SHIFT_PERIOD);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD);
+
+    // all three clock pads in phase
+    wrong = 0;
+    for (int shift = 1; shift <= FLUSH_SHIFTS + CHECKED_SHIFTS; shift++) begin
+      #(SHIFT_PERIOD / 4.0);
+      core_clk = 1'b1;
+      sym_clk = 1'b1;
+      spi_sck = 1'b1;
+      #(SHIFT_PERIOD / 2.0);
+      core_clk = 1'b0;
+      sym_clk = 1'b0;
+      spi_sck = 1'b0;
+      #(SHIFT_PERIOD / 4.0);
+      if (shift > FLUSH_SHIFTS && out_data !== 16'h0000) begin
+        wrong++;
+        if (wrong <= 4)
+          board.fail($sformatf("out_data is %04h in test mode after %0d shifts of zeros", out_data, shift));
+      end
+    end
+
+    scan_en = 1'b0;
+    #(SHIFT_PERIOD);
+    test_mode = 1'b0;
+    #(SHIFT_PERIOD);
+    scan_test = 0;
+    core_clk_held = 0;
+    sym_clk_held = 0;
+    chip_reset(6);
+  endtask
+
   // memory BIST
 
   task automatic wait_bist_done(real limit_us);
@@ -1072,6 +1135,7 @@ module chakwal_tb;
 
   task automatic run_bist();
     longint start;
+    check_scan_outputs();
     configure(4);
     lead_in(0, 10);
     for (int n = 1; n <= 6; n++) begin
