@@ -125,3 +125,11 @@ from = ["u_core.u_rx_capture.*", "u_core.u_spi.*"]
 to = ["out_data"]
 modes = ["shift"]
 reason = "the sym_clk and spi_sck scan chains end on out_data through the test_mode mux; in test mode the tester drives all three clock pads in phase at 25 MHz and shifts one clock at a time, and the shift mode times these paths"
+
+# BIST with one stuck cell, in the first bank and in a middle one
+[[extra_bench]]
+top = "faulty_bank_tb"
+files = ["tests/extra_bench/faulty_bank_sram.sv", "tests/extra_bench/faulty_bank_tb.sv"]
+inc = ["tests/common"]
+plusargs = ["+fault_bank=0 +fault_address=0a5 +fault_bit=17 +fault_value=1", "+fault_bank=5 +fault_address=1ff +fault_bit=63 +fault_value=0"]
+timescale = "1ns/1ps"
