@@ -62,13 +62,39 @@ own-checks-cases:
 	test -z "$$failed" || { echo "cases that did not behave:$$failed"; exit 1; }; \
 	echo "every case behaved"
 
-# supply current density
-check-current-density:
-	$(PYTHON) scripts/check_current_density.py --ir $(IR_FOLDER) --def $(ROUTED_DEF) --lef $(LEF_FILES)
+# supply current density, with each core supply pad on its own
+SUPPLY_PADS ?= sg13g2_IOPadVdd sg13g2_IOPadVss
+DENSITY_CASES := tests/cases/current_density
+PAD_BAD_CASES := check-current-density-pad-over-bad check-current-density-pad-no-feed-bad \
+  check-current-density-pad-no-strap-bad check-current-density-pad-no-strap-current-bad
+BAD_CASES += $(PAD_BAD_CASES)
 
-check-current-density-case check-current-density-bad: check-current-density-%:
-	@$(CHECKS_MAKE) check-current-density ROUTED_DEF=tests/cases/current_density/rails.def \
-	  IR_FOLDER=tests/cases/current_density/$(if $(filter case,$*),within,over)
+.PHONY: $(PAD_BAD_CASES)
+
+check-current-density:
+	$(PYTHON) scripts/check_current_density.py --ir $(IR_FOLDER) --def $(ROUTED_DEF) --lef $(LEF_FILES) \
+	  $(if $(strip $(SUPPLY_PADS)),--pads $(SUPPLY_PADS))
+
+check-current-density-case:
+	@$(CHECKS_MAKE) check-current-density ROUTED_DEF=$(DENSITY_CASES)/rails.def IR_FOLDER=$(DENSITY_CASES)/within SUPPLY_PADS=
+	@$(CHECKS_MAKE) check-current-density ROUTED_DEF=$(DENSITY_CASES)/pads.def IR_FOLDER=$(DENSITY_CASES)/pads_within
+
+check-current-density-bad:
+	@$(CHECKS_MAKE) check-current-density ROUTED_DEF=$(DENSITY_CASES)/rails.def IR_FOLDER=$(DENSITY_CASES)/over SUPPLY_PADS=
+
+# The whole grid also fails on the over-limit strap, so a pad case counts only where the pad section itself
+# gives the expected finding, and otherwise passes to show that it did not behave.
+pad_case_def = $(DENSITY_CASES)/$(if $(filter no-strap,$(1)),pads_no_strap,pads).def
+pad_case_data = $(DENSITY_CASES)/pads_$(subst -,_,$(if $(filter no-strap-current,$(1)),no-strap,$(1)))
+pad_finding_over = ^pad connections: FAIL
+pad_finding_no-feed = ^missing: no current enters
+pad_finding_no-strap = ^missing: no strap joins
+pad_finding_no-strap-current = ^missing: the sign-off data has no current
+
+$(PAD_BAD_CASES): check-current-density-pad-%-bad:
+	@output=$$($(CHECKS_MAKE) check-current-density ROUTED_DEF=$(call pad_case_def,$*) IR_FOLDER=$(call pad_case_data,$*) 2>&1); \
+	status=$$?; echo "$$output"; \
+	echo "$$output" | grep -q '$(pad_finding_$*)' || exit 0; exit $$status
 
 # clock trunk rule
 TRUNK_CHECK = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ROUTED_DEF) openroad -threads 4 -no_init -no_splash -exit scripts/check_clock_trunk.tcl
