@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 31,000 cells; ceiling twice that
-cells = 62000
+# planned size corrected at first synthesis to about 20,500 logic cells at ten buffers; ceiling twice that
+cells = 41000
 
 [limits]
 # 2% per rail at 1.25 times the peak workload, judged at the workload's own power
@@ -119,3 +119,8 @@ min = 800.0
 [[goal]]
 figure = "bench_max_tag_latency_cycles"
 max = 22.0
+
+# outline fixed at RTL freeze: 52% core utilization, tall die set by the pad columns
+[[goal]]
+figure = "die_area_um2"
+max = 7330560.0
