@@ -28,7 +28,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pad_ring.tcl flow/tr
 PLACE_SCRIPTS := flow/config.mk flow/legalize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/route_layers.tcl
-ECO_SCRIPTS := flow/config.mk flow/route_layers.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/config.mk flow/route_layers.tcl flow/eco.tcl $(CONSTRAINT_FILES)
 
 include tools/tools.mk
 include mk/checks.mk
@@ -104,7 +104,7 @@ $(FINAL_RESULTS)/5_route.odb: $(BUILD)/stamps/eco
 	cp $(RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
 	ODB_FILE=$(RESULTS)/5_route.odb SDC_FILE=$(RESULTS)/5_route.sdc ECO_ODB_FILE=$@.new ECO_REPORTS=$(FINAL_REPORTS) \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl > $(FINAL_REPORTS)/eco.log 2>&1 || (tail -20 $(FINAL_REPORTS)/eco.log; false)
-	@grep -e 'FLW-0963' -e 'DRT-0199' -e 'ANT-000' $(FINAL_REPORTS)/eco.log
+	@grep -e 'FLW-096[3-6]' -e 'DRT-0199' -e 'ANT-000' $(FINAL_REPORTS)/eco.log
 	mv -f $@.new $@
 
 $(FINAL_RESULTS)/6_final.def: $(BUILD)/stamps/finish

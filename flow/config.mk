@@ -66,8 +66,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -max_skew $(CTS_MAX_SKEW) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(FLOW_SDC)
+export FUNC_SDC = $(DESIGN_HOME)/constraints/func.sdc
 export SHIFT_SDC = $(DESIGN_HOME)/constraints/shift.sdc
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/clock_tree.tcl
+
+# hold ECO on the routed database, on extracted parasitics in both modes at both corners
+export ECO_HOLD_MARGIN = 0.13
+export ECO_SETUP_MARGIN = 0.1
 
 # route and finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
