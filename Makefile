@@ -220,3 +220,4 @@ $(VIEWS)/chakwal_%.lib: $(HANDOFF)/final.odb scripts/write_views.tcl $(CONSTRAIN
 	  || (tail -20 $(VIEWS)/views_$*.log; false)
 
 include mk/ci.mk
+include mk/decks.mk
