@@ -558,6 +558,75 @@ module chakwal_tb;
     $display("FIGURE tag_latency_cycles %0.2f", board.worst_latency);
   endtask
 
+  // the workload's frames, as delivered whole, must come back to back, fill
+  // every buffer and stream with at least half an even share, and carry
+  // payload whose bits are set and change about half the time
+  function automatic void check_spread();
+    int per_buffer[NUM_BUFFERS] = '{default: 0};
+    int per_stream[STREAMS] = '{default: 0};
+    int whole;
+    longint ones;
+    longint changes;
+    longint bits;
+    real ones_share;
+    real change_share;
+    real spacing;
+    model_frame frame;
+    string line;
+
+    foreach (model.stored_frames[i])
+      if (i > 0) begin
+        spacing = model.stored_frames[i].first_symbol_time - model.stored_frames[i - 1].first_symbol_time;
+        if (spacing < 1024 * SYM_PERIOD - 0.5 || spacing > 1024 * SYM_PERIOD + 0.5 ||
+            model.stored_frames[i].first_lane != model.stored_frames[i - 1].first_lane)
+          board.fail($sformatf("workload frame %0d starts %0.1f ns after the one before, not back to back", i,
+                               spacing));
+      end
+
+    whole = 0;
+    ones = 0;
+    changes = 0;
+    bits = 0;
+    foreach (model.stored_frames[i]) begin
+      frame = model.stored_frames[i];
+      if (!frame.sent || frame.bad || frame.filled)
+        continue;
+      whole++;
+      per_buffer[frame.buffer]++;
+      per_stream[frame.stream]++;
+      for (int w = 6; w < FRAME_WORDS; w++) begin
+        ones += $countones(frame.words[w]);
+        if (w > 6)
+          changes += $countones(frame.words[w] ^ frame.words[w - 1]);
+        bits += 16;
+      end
+    end
+    if (whole != model.stored_total)
+      board.fail($sformatf("%0d of the %0d workload frames stored were sent whole", whole, model.stored_total));
+
+    line = "workload frames by buffer:";
+    for (int b = 0; b < NUM_BUFFERS; b++) begin
+      line = {line, $sformatf(" %0d", per_buffer[b])};
+      if (2 * NUM_BUFFERS * per_buffer[b] < whole)
+        board.fail($sformatf("workload buffer %0d took %0d of %0d frames", b, per_buffer[b], whole));
+    end
+    line = {line, ", by stream:"};
+    for (int s = 0; s < STREAMS; s++) begin
+      line = {line, $sformatf(" %0d", per_stream[s])};
+      if (2 * STREAMS * per_stream[s] < whole)
+        board.fail($sformatf("workload stream %0d took %0d of %0d frames", s, per_stream[s], whole));
+    end
+    $display("%s", line);
+
+    if (bits == 0)
+      return;
+    ones_share = real'(ones) / real'(bits);
+    change_share = real'(changes) / real'(bits - 16 * whole);
+    $display("workload payload: %0.4f of bits set, %0.4f change from word to word", ones_share, change_share);
+    if (ones_share < 0.49 || ones_share > 0.51 || change_share < 0.49 || change_share > 0.51)
+      board.fail("workload payload is not random: set and changing bits must each be 0.49 to 0.51");
+  endfunction
+
   // full-rate random payload over every buffer and every VCID
 
   task automatic run_workload();
@@ -609,6 +678,7 @@ module chakwal_tb;
         whole++;
     if (model.stored_total != 192)
       board.fail($sformatf("%0d of 192 frames offered after lock were stored", model.stored_total));
+    check_spread();
     if (model.stored_total > 0) begin
       first = model.stored_frames[0];
       last = model.stored_frames[$];
