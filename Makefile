@@ -221,3 +221,4 @@ $(VIEWS)/chakwal_%.lib: $(HANDOFF)/final.odb scripts/write_views.tcl $(CONSTRAIN
 
 include mk/ci.mk
 include mk/decks.mk
+include mk/handoff.mk
