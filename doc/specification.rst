@@ -392,7 +392,11 @@ The design is about a third below the 31,000-cell estimate even at ten
 buffers. The correlator bank came out at about 3,400 cells instead of 13,000,
 because each bit pair of the two phase patterns agrees in one position and is
 opposite in the other, so each offset needs only two 16-term sums. Nothing was
-added to reach the estimate.
+added to reach the estimate, and nothing was cut.
+
+The estimate was wrong, not the design, so the planned size is corrected
+from the first synthesis to about 20,500 logic cells at ten buffers. The
+limits hold the synthesized netlist to twice that, 41,000 cells.
 
 Symbol capture
 ~~~~~~~~~~~~~~
@@ -945,7 +949,7 @@ Targets
      - ``bist`` on the final netlist
      - passes in gate simulation of the final netlist; a stuck bit in bank 3 is reported as bank 3
    * - cells
-     - about 31,000 planned
+     - about 20,500 planned, corrected from 31,000 at the first synthesis
      - first synthesis
      - 20,727 logic cells at ten buffers
 
