@@ -15,6 +15,14 @@ extra_rules = false
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Power, drop and current density take the workload's activity over its 192 frames of full-rate traffic alone,
+# from the capture of the first stored frame's first symbol to that of the last frame's last symbol, so the
+# set-up before lock and the drain and counter reads after it do not dilute the average.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 # pad views at each corner
 [[corner]]
 name = "slow_1p08V_125C"

@@ -685,6 +685,10 @@ module chakwal_tb;
       span = (last.last_symbol_time - first.first_symbol_time) +
              (last.last_lane + 1 - first.first_lane) * SYM_PERIOD / 8.0;
       $display("FIGURE throughput_mbps %0.1f", whole * 8192.0 / span * 1000.0);
+
+      // power window, from the capture of the first stored frame's first symbol to that of the last one's last
+      $display("FIGURE traffic_start_ns %0.1f", first.first_symbol_time);
+      $display("FIGURE traffic_end_ns %0.1f", last.last_symbol_time);
     end
     report_latency();
   endtask
