@@ -32,7 +32,7 @@ table.
 | memory BIST | a March test passes on every macro in final-netlist simulation | March C- passes on all ten banks; a stuck bit in bank 3 is reported as bank 3 alone | `build/checks`, `make bist-fault` |
 | scan | 16 chains shifting at 25 MHz | 16 chains of 111 to 383 flops shift through | `build/checks`, `make scan-shift`; shift-mode timing in `signoff_slack4` |
 | DRC and LVS | no violation, no waiver | 0 markers, LVS clean | `clean_signoff` |
-| logic cells | about 31,000 (estimate) | 20,727 at ten buffers | synthesis report |
+| logic cells | about 31,000 estimated, corrected to about 20,500 at the first synthesis | 20,727 at ten buffers, within sign-off's bar of 61,500 | synthesis report, sign-off size check |
 | core utilization | 52% at RTL freeze | 52.0% at the floorplan, 54.4% routed | floorplan log, `clean_signoff` |
 | power at the workload | | 58.66 mW (21.6 mW core, 37.1 mW pads) | `cdpad` |
 
@@ -112,8 +112,9 @@ ring. The following are known to be open or weak.
 - The flow's own timing of the port paths reads about 1.6 ns too slow,
   because its extraction counts the pad pin metal into the port nets. Port
   slack is taken from sign-off only.
-- The logic is a third below the 31,000-cell estimate even at the largest
-  allowed buffer count. The specification gives the reason.
+- The logic came out a third below the 31,000-cell estimate even at the
+  largest allowed buffer count, and the planned size was corrected from the
+  first synthesis. The specification gives the reason (Buffer count).
 
 ## Documents
 
