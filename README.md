@@ -60,8 +60,8 @@ netlist (`build/chakwal/synth.v`).
 |---|---|---|
 | 20,727 | logic cells, registers included (5,696), buffers (1,105) and ties (19) aside | synthesis report `build/flow/synth/synth_cells.txt`; sign-off's size check gives the same figure as `logic_cells` |
 | 21,851 | every standard cell | synthesis report |
-| 21,941 | every instance: standard cells, 10 SRAMs and 80 pads | synthesis report; the floorplan stage reads the same number of instances |
-| 21,911 | sign-off's `synth_cells` figure, recorded in `runs/signoff.csv` | sign-off's size check on `build/chakwal/synth.v` (`signoff run --only size`) |
+| 21,941 | every instance: standard cells, 10 SRAMs and 80 pads | synthesis report; the floorplan stage reads as many instances (`2_1_floorplan.log` of the current build) |
+| 21,911 | sign-off's `synth_cells` figure, recorded in `runs/signoff.csv` | sign-off's size check on `build/chakwal/synth.v` (`signoff run --only size` into `build/docs/size`, and the whole runs) |
 
 The 21,911 of sign-off is 30 below the instance count. It equals the
 standard cells and the 60 signal pads, that is, every instance except the
