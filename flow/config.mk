@@ -38,6 +38,7 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/macros.tcl
 
 # power grid
 export PDN_TCL = $(DESIGN_HOME)/flow/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_HOME)/flow/pad_straps.tcl
 
 # scan: flops swapped after the floorplan, chains stitched by place after global placement
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/scan_swap.tcl
