@@ -89,17 +89,19 @@ def top_wiring(number):
     return region
 
 
-def fill_cell(name, number, width, height, pitch_x, pitch_y):
+def fill_cell(name, tiles, pitch_x, pitch_y):
     cell = layout.create_cell(name)
-    left = (pitch_x - width) / 2.0
-    bottom = (pitch_y - height) / 2.0
-    cell.shapes(layer(number, 22)).insert(db.DBox(left, bottom, left + width, bottom + height))
+    for number, width, height in tiles:
+        left = (pitch_x - width) / 2.0
+        bottom = (pitch_y - height) / 2.0
+        cell.shapes(layer(number, 22)).insert(db.DBox(left, bottom, left + width, bottom + height))
     return cell, db.Box(0, 0, microns(pitch_x), microns(pitch_y))
 
 
-def fill(name, region, number, width, height, pitch_x, pitch_y):
+def fill(name, region, tiles, pitch_x, pitch_y):
     start = time.time()
-    cell, pitch = fill_cell(name, number, width, height, pitch_x, pitch_y)
+    cell, pitch = fill_cell(name, tiles, pitch_x, pitch_y)
+    width, height = tiles[0][1], tiles[0][2]
     origin = db.Point(inner.bbox().left, inner.bbox().bottom)
     remaining = db.Region()
     top.fill_region(region, cell.cell_index(), pitch, origin, remaining, db.Vector(0, 0), None, db.Box())
@@ -110,10 +112,10 @@ def fill(name, region, number, width, height, pitch_x, pitch_y):
 
 everything = outlines(placed.keys())
 
-# Activ and GatPoly go only where no cell stands, and the two fills may overlap each other
+# Activ and GatPoly go only where no cell stands. Each GatPoly tile covers its Activ tile with 0.3 um
+# to spare, because a GatPoly fill edge that crosses an Activ fill tile needs a 0.18 um end cap.
 front_end = inner - everything.sized(microns(1.1)) - seal_shapes((1, 5, 6, 7, 14, 28, 31)).sized(microns(1.1))
-fill("FILL_Activ", front_end, 1, 3.4, 3.4, 5.0, 5.0)
-fill("FILL_GatPoly", front_end, 5, 5.0, 1.4, 6.2, 2.5)
+fill("FILL_Activ_GatPoly", front_end, ((1, 3.4, 3.4), (5, 4.0, 4.0)), 5.0, 5.0)
 
 # metals keep 0.42 um from every drawn shape, and stay out of cells that use the layer
 # Metal2 is tiled closer, because the banks hide a third of the die from it and the router leaves it
@@ -125,9 +127,9 @@ for number, name, pitch in metals:
     blocked = outlines(users) + top_wiring(number) + seal_shapes((number,))
     free = inner - blocked.sized(microns(0.42))
     print(f"{name}: {len(users)} cell masters use it, free area found in {time.time() - start:.0f} s", flush=True)
-    remaining = fill(f"FILL_{name}", free, number, 2.0, 2.0, pitch, pitch)
+    remaining = fill(f"FILL_{name}", free, ((number, 2.0, 2.0),), pitch, pitch)
 
     # small tiles between the wires, where the large ones found no room
-    fill(f"FILL_{name}_small", remaining, number, 1.0, 1.0, 1.6, 1.6)
+    fill(f"FILL_{name}_small", remaining, ((number, 1.0, 1.0),), 1.6, 1.6)
 
 layout.write(arguments.output)
