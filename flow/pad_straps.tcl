@@ -154,6 +154,48 @@ proc blocked_spans {net layer y1 y2 margin} {
   return $spans
 }
 
+# obstructions of the other cells in a pad's row on a layer that overlap a height range, as spans in x
+proc obstruction_spans {pad layer y1 y2} {
+  set row [$pad getBBox]
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {$inst eq $pad || [$box yMax] <= [$row yMin] || [$box yMin] >= [$row yMax]} {
+      continue
+    }
+    foreach shape [[$inst getMaster] getObstructions] {
+      if {[$shape getTechLayer] ne $layer} {
+        continue
+      }
+      lassign [place_box $inst [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 shape_y1 x2 shape_y2
+      if {$shape_y2 > $y1 && $shape_y1 < $y2} {
+        lappend spans [list $x1 $x2]
+      }
+    }
+  }
+  return $spans
+}
+
+# ends of a span moved until neither lies short of a spacing from a blocked span that it does not reach
+proc clear_ends {low high blocked spacing} {
+  set moved 1
+  while {$moved && $low < $high} {
+    set moved 0
+    foreach span $blocked {
+      lassign $span start end
+      if {$low > $end && $low - $end < $spacing} {
+        set low [expr {$end + $spacing}]
+        set moved 1
+      }
+      if {$high < $start && $start - $high < $spacing} {
+        set high [expr {$start - $spacing}]
+        set moved 1
+      }
+    }
+  }
+  return [list $low $high]
+}
+
 # TopVia2 arrays already placed in a height range, as spans in x
 proc via_spans {y1 y2 margin} {
   set spans {}
@@ -271,11 +313,15 @@ foreach inst [$block getInsts] {
   set x2 [expr {min([lindex $pin_box 2], [$box xMax])}]
   set spacing [$strap_layer getSpacing]
   set narrowest [expr {max([$strap_layer getWidth], $cut_size + 2 * $enclosure)}]
+
+  # The kit's I/O fillers obstruct 80 um of TopMetal1 whatever their own width, so the obstruction
+  # reaches into the pad beside them. The router measures spacing to its edge, so no strap ends near one.
+  set obstructions [obstruction_spans $inst $strap_layer $y1 $y2]
   set swire [odb::dbSWire_create $net ROUTED]
   set widths {}
   set cuts 0
   foreach span [free_spans $x1 $x2 [blocked_spans $net $strap_layer $y1 $y2 $spacing]] {
-    lassign $span low high
+    lassign [clear_ends {*}$span $obstructions $spacing] low high
     if {$high - $low < $narrowest} {
       continue
     }
