@@ -24,7 +24,7 @@ export FLOW_SDC ?= $(CURDIR)/constraints/flow.sdc
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pad_ring.tcl flow/tracks.tcl \
-  flow/route_layers.tcl flow/macros.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+  flow/route_layers.tcl flow/macros.tcl flow/pdn.tcl flow/pad_straps.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_SCRIPTS := flow/config.mk flow/legalize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/route_layers.tcl
