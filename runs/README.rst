@@ -90,3 +90,21 @@ record of each run is in the file named in the first column.
      - 0
      - 0
      - 601,318
+   * - ``hold_margin``
+     - ``d4b97bf``, hold repair on extracted parasitics in the ECO stage
+     - ``signoff run --only slack`` on the routed ECO layout
+     - +0.089 (a scan input)
+     - 0
+     - +0.118 (shift, fast, a scan input)
+     - 0
+     - 0 (router)
+     - 614,000 (estimate from the ECO log, +0.6%)
+   * - ``pad_straps``
+     - ``fbb2071``, north and south pad straps, paired Activ and GatPoly fill
+     - whole sign-off, ``SIGNOFF PASS``, 29 checks pass, figures recorded
+     - +0.089 (a scan input)
+     - 0
+     - +0.116 (shift, fast, a scan input)
+     - 0
+     - 0
+     - 614,652
