@@ -196,6 +196,22 @@ proc clear_ends {low high blocked spacing} {
   return [list $low $high]
 }
 
+# A top metal wider than 30 um needs slits (the kit's rule Slt.c), so a wide strap is drawn as
+# parallel fingers of at most 25 um, 3 um apart.
+proc fingers {low high} {
+  set widest [ord::microns_to_dbu 25.0]
+  set gap [ord::microns_to_dbu 3.0]
+  set count [expr {int(ceil(double($high - $low + $gap) / ($widest + $gap)))}]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set width [expr {($high - $low - ($count - 1) * $gap) / $count / $grid * $grid}]
+  set spans {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$low + $index * ($width + $gap)}]
+    lappend spans [list $start [expr {$index == $count - 1 ? $high : $start + $width}]]
+  }
+  return $spans
+}
+
 # TopVia2 arrays already placed in a height range, as spans in x
 proc via_spans {y1 y2 margin} {
   set spans {}
@@ -325,14 +341,17 @@ foreach inst [$block getInsts] {
     if {$high - $low < $narrowest} {
       continue
     }
-    odb::dbSBox_create $swire $strap_layer $low $y1 $high $y2 STRIPE
-    lappend widths [format %.2f [ord::dbu_to_microns [expr {$high - $low}]]]
+    foreach finger [fingers $low $high] {
+      lassign $finger low high
+      odb::dbSBox_create $swire $strap_layer $low $y1 $high $y2 STRIPE
+      lappend widths [format %.2f [ord::dbu_to_microns [expr {$high - $low}]]]
 
-    # vias onto the ring where the strap changes layer, clear of the grid's own vias
-    if {$strap_layer ne $ring_layer} {
-      foreach via_span [free_spans $low $high [via_spans [$ring yMin] [$ring yMax] $cut_spacing]] {
-        lassign $via_span via_low via_high
-        incr cuts [add_via_array $swire $via_settings $via_low [$ring yMin] $via_high [$ring yMax]]
+      # vias onto the ring where the strap changes layer, clear of the grid's own vias
+      if {$strap_layer ne $ring_layer} {
+        foreach via_span [free_spans $low $high [via_spans [$ring yMin] [$ring yMax] $cut_spacing]] {
+          lassign $via_span via_low via_high
+          incr cuts [add_via_array $swire $via_settings $via_low [$ring yMin] $via_high [$ring yMax]]
+        }
       }
     }
   }
