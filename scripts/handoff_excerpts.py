@@ -160,7 +160,7 @@ def density_excerpt(path):
                 worst[key] = (float(row.group(3)), line)
     if len(worst) < 4:
         raise Missing(f"{path} lacks the segment and via rows of both rails")
-    # each pad row is followed by the rows of its via and ring parts
+    # each pad row is followed by the rows of its via and ring parts; every pad is kept
     pads = []
     for line in text:
         if re.match(r"u_pad_\S+\s+\w+\s+(VDD|VSS)\s", line):
@@ -169,8 +169,8 @@ def density_excerpt(path):
             pads[-1].append(line)
     if not pads:
         raise Missing(f"{path} has no supply pad rows")
-    shares = lambda block: max(float(share) for share in re.findall(r"\s([0-9.]+)%", " ".join(block)) or [0])
-    return [header] + [worst[key][1] for key in sorted(worst)] + ["", pad_header] + max(pads, key=shares) + [""] + summary
+    pad_rows = [row for pad in sorted(pads, key=lambda pad: pad[0].split()[0]) for row in pad]
+    return [header] + [worst[key][1] for key in sorted(worst)] + ["", pad_header] + pad_rows + [""] + summary
 
 
 def bist_excerpt(checks):
