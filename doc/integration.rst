@@ -50,8 +50,8 @@ fast model uses the banks' view at -55 C, the nearest that the kit gives to
 constraints in ``constraints/``, so the SPEF and the models are for
 integration and are not compared with sign-off by any check.
 
-The views have not yet been built from the layout of the current reports.
-The release run builds them.
+``make views`` was run in the clone of the release run after it passed and
+wrote all ten files.
 
 Pads
 ----
@@ -242,43 +242,39 @@ deep, and carries four buses across its width.
      - 4 um at a 20 um pitch, inside each bank's outline
 
 The ring generator joins the west and east core pads to the TopMetal1 sides
-of the ring. The north and south core pads face the TopMetal2 sides, which
-their pins do not reach, so each gets a strap from its TopMetal1 pin with a
-TopVia2 array onto the ring. The reports quoted below were made before
-these straps.
+of the ring with TopMetal2 straps. It joins pads only along a ring layer's
+preferred direction, so the north and south core pads get their straps from
+a hook after the grid (``flow/pad_straps.tcl``). A ``VDD`` pad leaves on
+TopMetal2 from its pin straight into the outer ``VDD`` ring. A ``VSS`` pad
+leaves on TopMetal1 from its innermost bus, crosses the ``VDD`` ring and
+lands on the inner ``VSS`` ring through TopVia2 arrays. Each strap is drawn
+as three fingers of about 20 um, 3 um apart, because a top metal wider than
+30 um needs slits.
 
-.. list-table:: Supply results
+.. list-table:: Supply results (``release_1_0``)
    :header-rows: 1
 
    * - figure
      - limit
      - measured
-     - run
    * - static IR drop, ``VDD``
      - 1.6% at the workload's power
-     - 0.34% (3.66 mV)
-     - ``cdpad``
+     - 0.31% (3.32 mV)
    * - static IR drop, ``VSS``
      - 1.6% at the workload's power
-     - 0.32% (3.46 mV)
-     - ``cdpad``
+     - 0.31% (3.38 mV)
    * - current density, worst segment
      - 48% of the LEF limit at the workload's power
-     - 19.6% (Metal1 rail of ``VSS``)
-     - ``cdpad``
+     - 19.5% (Metal1 rail of ``VSS``)
    * - current density, worst via
      - 48% of the LEF limit at the workload's power
-     - 7.3% (Via1 of ``VSS``)
-     - ``cdpad``
+     - 7.5% (Via1 of ``VSS``)
    * - current density, worst pad connection
      - 60% of the LEF limit at 1.25 times the workload's power
-     - 2.3% (Metal4 of ``u_pad_vdd_west_0``), four north and south pads
-       not judged for want of a strap
-     - ``cdpad``
+     - 1.9% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
    * - power at the workload
      - none
-     - 58.66 mW, of which 37.07 mW in the pads
-     - ``cdpad``
+     - 60.27 mW, of which 38.41 mW in the pads
 
 The specification derives the limits at the workload's power from the
 requirement at 1.25 times it. ``IOVDD`` and ``IOVSS`` feed no logic and are
@@ -337,7 +333,7 @@ Port budgets
 
 The budgets are the constraints of the functional mode. Setup slack is the
 worst at the slow corner and hold slack the worst at the fast corner, from
-the sign-off run ``signoff_slack4``.
+the release run ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +346,8 @@ the sign-off run ``signoff_slack4``.
    * - ``sym_data[23:0]``, ``sym_valid``
      - ``sym_clk`` rising
      - input 4.5 / 0
-     - +2.582 (``sym_data[2]``)
-     - +0.331 (``sym_valid``)
+     - +2.580 (``sym_data[2]``)
+     - +0.332 (``sym_valid``)
    * - ``sym_data[15:0]`` into the scan data pins of the chain heads
      - none, 8.695 ns from the pad
      - 
@@ -366,27 +362,27 @@ the sign-off run ``signoff_slack4``.
        ``out_stream[1:0]``
      - ``out_clk`` rising
      - output 7.0 / 0
-     - +6.833 (``out_data[12]``)
+     - +6.832 (``out_data[12]``)
      - +0.290 (``out_data[0]``)
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - input 40 / 0
-     - +56.868
-     - +0.336
+     - +56.473
+     - +0.501
    * - ``spi_cs_n``
      - ``spi_sck`` rising, recovery and removal
      - input 40 / 0
-     - +5.203
-     - +0.704
+     - +5.190
+     - +0.702
    * - ``spi_miso``
      - ``spi_sck``, launched on the falling edge
      - output 40 / 0
      - +2.962
-     - +52.225
+     - +52.226
    * - ``rst_n``
      - none, 8.695 ns to each reset input
      - 
-     - +3.392 (recovery of the SPI registers)
+     - +3.364 (recovery of the SPI registers)
      - not checked
    * - ``test_mode``, ``scan_en``
      - held low
@@ -398,17 +394,17 @@ The scan inputs share ``sym_data[15:0]``. Outside test mode ``scan_en``
 deselects the scan data pins, and these paths are held to one core period
 only so that they are bounded. Their +0.089 ns is the worst setup slack of
 the chip and is not a functional path. In the same run the worst
-``core_clk`` register path has +1.186 ns of setup (bank 4 read data into its
+``core_clk`` register path has +1.177 ns of setup (bank 4 read data into its
 capture register) and the worst functional hold is +0.151 ns, on a
 ``core_clk`` register path at the fast corner.
 
 In scan shift (same run) every port has 10 ns each way against the pad clock of its
 interface (``sym_clk`` for the west inputs, ``core_clk`` for ``out_ready``,
 ``scan_en`` and the east outputs, ``spi_sck`` for the SPI pins), and
-``test_mode`` is held high. The worst setup slack there is +2.684 ns
+``test_mode`` is held high. The worst setup slack there is +2.601 ns
 (``scan_en`` into the ``spi_sck`` chain, slow) and the worst hold slack
 +0.118 ns (``sym_data[12]`` into the head of chain 12, fast). The
-``out_ready`` hold of +0.131 ns at the fast corner holds only for the
+``out_ready`` hold of +0.135 ns at the fast corner holds only for the
 tester's minimum input delay of 0 ns.
 
 Scan chains
@@ -420,7 +416,7 @@ domain. The chains are written by the flow to
 ``build/flow/results/ihp-sg13g2/chakwal/base/scan_chains.txt`` with their
 first and last flops.
 
-.. list-table:: Chains of the current layout (``scan_chains.txt``, checked by the scan shift run in ``build/checks``)
+.. list-table:: Chains of the release layout (``scan_chains.txt``, checked by the scan shift run of ``release_1_0``)
    :header-rows: 1
 
    * - chain
@@ -531,7 +527,7 @@ Test mode
 Capture runs at the shift clock, so scan covers static faults only. The clock
 gates are open while ``scan_en`` is high and use their functional enable in
 capture. No pattern set is delivered. The scan shift simulation proves only
-that every chain shifts (``build/checks``, 16 chains, 540 output bits as
+that every chain shifts (``release_1_0``, 16 chains, 540 output bits as
 shifted in).
 
 Memory BIST
@@ -552,7 +548,7 @@ started over SPI. Addresses are those of the Chakwal-FSD interface.
 5. The banks' contents are lost and every slot is free. Write ``CONTROL`` = 0
    to release the resets, after configuring if needed.
 
-In final-netlist simulation (``build/checks``) every bank passes with good
+In final-netlist simulation (``release_1_0``) every bank passes with good
 memories, ``bist_pass`` is 1 and ``BIST_RESULT`` is 0. With a stuck bit in
 bank 3, bank 3 alone fails and ``BIST_RESULT`` reads ``00000008``.
 
@@ -582,29 +578,9 @@ in traffic as well, with the outcome that the interface gives.
 Runs behind the figures
 -----------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - layout
-     - what it gives here
-   * - ``signoff_slack4``, ``signoff run --only slack`` into
-       ``build/signoff_slack4``
-     - the 11:28 layout with the hold repair, ``final.odb`` sha256
-       ``8bad84235102``
-     - port budgets and slacks
-   * - ``cdpad``, ``signoff run --only power,ir`` into
-       ``build/cdpad/signoff`` and ``make check-current-density`` on it
-       (``build/cdpad/current_density.txt``)
-     - an earlier layout without the hold repair and the pad straps,
-       ``final.odb`` sha256 ``d02dde34fcff``
-     - IR drop, current density, power
-   * - ``build/checks``, ``make four-state bist-fault scan-shift``
-     - the 11:28 layout's final netlist and chain file
-     - scan chains, BIST results
-   * - ``build/chakwal/final.def``
-     - the 11:28 layout
-     - pad and bond pad positions, pins, grid
-
-The release run ``release_1_0`` replaces every figure above, and
-``make handoff-excerpts`` writes its short excerpts into ``runs/handoff``.
+Every figure above comes from the release run, ``release_1_0``: ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release commit,
+which builds the layout, runs sign-off with the release bars and then the
+own checks (``runs/release_1_0.rst``). Its short excerpts are in
+``runs/handoff``, written by ``make handoff-excerpts``. Pad and bond pad
+positions, pins and the grid are read from its ``build/chakwal/final.def``.
