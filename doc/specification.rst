@@ -903,7 +903,8 @@ Targets
      - ``core_clk`` at 115 MHz, slow corner 1.08 V 125 C, hold also at the
        fast corner
      - sign-off timing, modes ``func`` and ``shift``
-     - worst setup +0.16 ns, worst hold +0.034 ns (whole sign-off run on the ECO layout)
+     - worst setup +0.089 ns (a scan input), ``core_clk`` register paths
+       +1.177 ns, worst hold +0.118 ns (release 1.0 run)
    * - port budgets
      - as in Port budgets
      - sign-off timing
@@ -927,15 +928,18 @@ Targets
    * - utilization
      - 52% at RTL freeze
      - floorplan check in CI
-     - 52.0% at the floorplan, 54.4% routed
+     - 52.5% placed, 54.7% routed (release 1.0 run)
    * - IR drop
-     - 1.6% per rail at the workload's power
+     - 2% per rail at 1.25 times the peak workload, so 1.6% at the
+       workload's power
      - sign-off power grid and IR drop
-     - 0.34% (VDD), 0.32% (VSS)
+     - 0.31% (VDD), 0.31% (VSS) (release 1.0 run)
    * - current density
-     - 48% of the LEF limit at the workload's power
+     - 60% of the LEF limit at 1.25 times the peak workload, pad
+       connections included, so 48% at the workload's power
      - current-density check
-     - worst 19.5% of the LEF limit (Metal1 rail of VSS)
+     - worst 19.5% of the LEF limit (Metal1 rail of VSS); pad connections
+       at most 1.9% at 1.25 times (release 1.0 run)
    * - clock trunk
      - double width and spacing from pad to taps
      - clock trunk check
