@@ -98,7 +98,7 @@ record of each run is in the file named in the first column.
      - +0.118 (shift, fast, a scan input)
      - 0
      - 0 (router)
-     - 614,000 (estimate from the ECO log, +0.6%)
+     - not measured (the ECO log gives +0.6%)
    * - ``pad_straps``
      - ``fbb2071``, north and south pad straps, paired Activ and GatPoly fill
      - whole sign-off, ``SIGNOFF PASS``, 29 checks pass, figures recorded
@@ -108,3 +108,21 @@ record of each run is in the file named in the first column.
      - 0
      - 0
      - 614,652
+   * - ``extra_decks``
+     - ``a6e3aa6``, ``fbb2071`` and ``db77c81``
+     - the kit's extra DRC rules and the strict antenna deck on copies of the hand-off layout
+     -
+     -
+     -
+     -
+     - 7,680 GFil.j, then 4 Slt.c, then 0; strict antenna 0
+     -
+   * - ``release_1_0``
+     - ``db77c81``, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``, ``SIGNOFF PASS``, 30 checks pass, own checks pass
+     - +0.089 (a scan input)
+     - 0
+     - +0.118 (shift, fast, a scan input)
+     - 0
+     - 0
+     - 614,497
