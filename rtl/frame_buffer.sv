@@ -266,14 +266,28 @@ module frame_buffer
     end
   end
 
-  // links between the frames of a stream
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        next_slot[i] <= '0;
+  // links between the frames of a stream, one clock gate per slot. the
+  // gates here are open while rst_n is low, so that their registers see a
+  // clock edge in reset even when a simulation starts with rst_n already low.
+  wire link_write = append & queue_valid[write_stream];
+  wire [SLOT_BITS-1:0] link_slot = tail[write_stream];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_link
+    wire link_clock;
+
+    chakwal_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(~rst_n | (link_write & (link_slot == SLOT_BITS'(slot)))),
+      .scan_en(scan_en),
+      .gclk(link_clock)
+    );
+
+    always_ff @(posedge link_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        next_slot[slot] <= '0;
+      end else begin
+        next_slot[slot] <= new_slot;
       end
-    end else if (append && queue_valid[write_stream]) begin
-      next_slot[tail[write_stream]] <= new_slot;
     end
   end
 
