@@ -293,10 +293,19 @@ module reg_file
   logic [15:0] counters [NUM_COUNTERS];
 
   for (genvar index = 0; index < NUM_COUNTERS; index++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    wire counter_clock;
+
+    chakwal_clock_gate u_counter_gate (
+      .clk(clk),
+      .enable(~rst_n | events[index]),
+      .scan_en(scan_en),
+      .gclk(counter_clock)
+    );
+
+    always_ff @(posedge counter_clock or negedge rst_n) begin
       if (!rst_n) begin
         counters[index] <= '0;
-      end else if (events[index]) begin
+      end else begin
         counters[index] <= counters[index] + 16'd1;
       end
     end
