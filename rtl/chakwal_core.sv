@@ -82,6 +82,7 @@ module chakwal_core
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .rx_reset(rx_reset),
+    .scan_en(scan_en),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data)
   );

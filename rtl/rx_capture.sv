@@ -6,6 +6,7 @@ module rx_capture (
   input wire core_clk,
   input wire core_rst_n,
   input wire rx_reset,
+  input wire scan_en,
   output logic fifo_valid,
   output logic [23:0] fifo_data
 );
@@ -52,13 +53,25 @@ module rx_capture (
     end
   end
 
-  always_ff @(posedge sym_clk or negedge sym_rst_n) begin
-    if (!sym_rst_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
+  // one clock gate per word, open while sym_rst_n is low so that the words
+  // see a clock edge in reset even when a simulation starts in reset
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    wire entry_write = write_enable & (write_binary[POINTER_BITS-2:0] == (POINTER_BITS-1)'(entry));
+    wire entry_clock;
+
+    chakwal_clock_gate u_entry_gate (
+      .clk(sym_clk),
+      .enable(~sym_rst_n | entry_write),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge sym_rst_n) begin
+      if (!sym_rst_n) begin
         storage[entry] <= '0;
+      end else begin
+        storage[entry] <= pad_data;
       end
-    end else if (write_enable) begin
-      storage[write_binary[POINTER_BITS-2:0]] <= pad_data;
     end
   end
 
