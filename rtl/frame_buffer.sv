@@ -310,45 +310,67 @@ module frame_buffer
     end
   end
 
-  // slot states
+  // skip flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      occupied <= '0;
-      discard <= '0;
-      filled_mark <= '0;
       tail_skip <= '0;
       skipped <= 1'b0;
     end else if (bist_done) begin
-      occupied <= '0;
-      discard <= '0;
-      filled_mark <= '0;
       tail_skip <= '0;
       skipped <= 1'b0;
     end else begin
       skipped <= |skip_candidate;
       tail_skip <= (tail_skip & ~skip_pick[SLOTS +: 4]) | (tail_pending & {4{tx_reset}});
+    end
+  end
 
-      for (int i = 0; i < SLOTS; i++) begin
-        if (skip_pick[i]) begin
-          occupied[i] <= 1'b0;
-          discard[i] <= 1'b0;
-        end else if (tx_reset && occupied[i]) begin
-          discard[i] <= 1'b1;
+  // slot states, one clock gate per slot, opened by any change to the slot
+  // and by the clear at the end of bist
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    wire slot_read = read_done_slot & (read_slot == SLOT_BITS'(slot));
+    wire slot_accept = first_accept & (new_slot == SLOT_BITS'(slot));
+    wire slot_fill = fill_start & (open_slot == SLOT_BITS'(slot));
+    wire slot_discard = tx_reset & occupied[slot];
+    wire slot_change = skip_pick[slot] | slot_discard | slot_read | slot_accept | slot_fill;
+    wire slot_clock;
+
+    chakwal_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(~rst_n | bist_done | slot_change),
+      .scan_en(scan_en),
+      .gclk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        occupied[slot] <= 1'b0;
+        discard[slot] <= 1'b0;
+        filled_mark[slot] <= 1'b0;
+      end else if (bist_done) begin
+        occupied[slot] <= 1'b0;
+        discard[slot] <= 1'b0;
+        filled_mark[slot] <= 1'b0;
+      end else begin
+        if (skip_pick[slot]) begin
+          occupied[slot] <= 1'b0;
+          discard[slot] <= 1'b0;
+        end else if (slot_discard) begin
+          discard[slot] <= 1'b1;
         end
-      end
 
-      if (read_done_slot) begin
-        occupied[read_slot] <= 1'b0;
-      end
+        if (slot_read) begin
+          occupied[slot] <= 1'b0;
+        end
 
-      if (first_accept) begin
-        occupied[new_slot] <= 1'b1;
-        discard[new_slot] <= tx_reset;
-        filled_mark[new_slot] <= 1'b0;
-      end
+        if (slot_accept) begin
+          occupied[slot] <= 1'b1;
+          discard[slot] <= tx_reset;
+          filled_mark[slot] <= 1'b0;
+        end
 
-      if (fill_start) begin
-        filled_mark[open_slot] <= 1'b1;
+        if (slot_fill) begin
+          filled_mark[slot] <= 1'b1;
+        end
       end
     end
   end
