@@ -298,12 +298,22 @@ module frame_router
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire tag_take = header_take & header_store;
+  wire write_data_clock;
+
+  chakwal_clock_gate u_write_data_gate (
+    .clk(clk),
+    .enable(~rst_n | tag_take | word_take),
+    .scan_en(scan_en),
+    .gclk(write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_data <= '0;
-    end else if (header_take & header_store) begin
+    end else if (tag_take) begin
       write_data <= {tag, octets[31:0]};
-    end else if (word_take) begin
+    end else begin
       write_data <= {octets, octet_data};
     end
   end
