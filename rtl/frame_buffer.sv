@@ -222,53 +222,108 @@ module frame_buffer
   wire [SLOT_BITS-1:0] pop_head = head[pop_stream];
   wire [SLOT_BITS-1:0] popped_next = (pop_head < SLOT_BITS'(SLOTS)) ? next_slot[pop_head] : '0;
 
+  wire queue_clear = tx_reset | bist_done;
+  logic [3:0] stream_pop;
+  logic [3:0] stream_append;
+  logic [3:0] head_differs;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      stream_pop[s] = pop_valid & (pop_stream == 2'(s));
+      stream_append[s] = append & (write_stream == 2'(s));
+      head_differs[s] = head[s] != tail[s];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
       pop_valid <= 1'b0;
       pop_stream <= '0;
-      for (int s = 0; s < 4; s++) begin
-        head[s] <= '0;
-        tail[s] <= '0;
-        read_word[s] <= '0;
-      end
-    end else if (tx_reset || bist_done) begin
+    end else if (queue_clear) begin
       queue_valid <= '0;
       pop_valid <= 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        read_word[s] <= '0;
-      end
     end else begin
       pop_valid <= read_done_slot;
       pop_stream <= grant_stream;
 
-      if (read_issue) begin
-        read_word[grant_stream] <= read_word[grant_stream] + WORD_BITS'(1);
-      end
-
       for (int s = 0; s < 4; s++) begin
-        if (pop_valid && pop_stream == 2'(s)) begin
-          if (head[s] != tail[s]) begin
-            head[s] <= popped_next;
-          end else if (append && write_stream == 2'(s)) begin
-            head[s] <= new_slot;
-          end else begin
+        if (stream_pop[s]) begin
+          if (!head_differs[s] && !stream_append[s]) begin
             queue_valid[s] <= 1'b0;
           end
-        end else if (append && write_stream == 2'(s) && !queue_valid[s]) begin
-          head[s] <= new_slot;
+        end else if (stream_append[s] && !queue_valid[s]) begin
           queue_valid[s] <= 1'b1;
-        end
-        if (append && write_stream == 2'(s)) begin
-          tail[s] <= new_slot;
         end
       end
     end
   end
 
-  // links between the frames of a stream, one clock gate per slot. the
-  // gates here are open while rst_n is low, so that their registers see a
-  // clock edge in reset even when a simulation starts with rst_n already low.
+  // head, tail and read word of each stream, one clock gate each. the gates
+  // of the queue and slot registers are open while rst_n is low, so that
+  // these registers see a clock edge in reset even when a simulation starts
+  // with rst_n already low.
+  for (genvar stream = 0; stream < 4; stream++) begin : g_queue
+    wire head_pop = stream_pop[stream] & (head_differs[stream] | stream_append[stream]);
+    wire head_start = stream_append[stream] & ~queue_valid[stream];
+    wire head_load = ~queue_clear & (head_pop | head_start);
+    wire tail_load = ~queue_clear & stream_append[stream];
+    wire word_load = queue_clear | (read_issue & (grant_stream == 2'(stream)));
+    wire head_clock;
+    wire tail_clock;
+    wire word_clock;
+
+    chakwal_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(~rst_n | head_load),
+      .scan_en(scan_en),
+      .gclk(head_clock)
+    );
+
+    chakwal_clock_gate u_tail_gate (
+      .clk(clk),
+      .enable(~rst_n | tail_load),
+      .scan_en(scan_en),
+      .gclk(tail_clock)
+    );
+
+    chakwal_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(~rst_n | word_load),
+      .scan_en(scan_en),
+      .gclk(word_clock)
+    );
+
+    always_ff @(posedge head_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        head[stream] <= '0;
+      end else if (stream_pop[stream] && head_differs[stream]) begin
+        head[stream] <= popped_next;
+      end else begin
+        head[stream] <= new_slot;
+      end
+    end
+
+    always_ff @(posedge tail_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        tail[stream] <= '0;
+      end else begin
+        tail[stream] <= new_slot;
+      end
+    end
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        read_word[stream] <= '0;
+      end else if (queue_clear) begin
+        read_word[stream] <= '0;
+      end else begin
+        read_word[stream] <= read_word[stream] + WORD_BITS'(1);
+      end
+    end
+  end
+
+  // links between the frames of a stream, one clock gate per slot
   wire link_write = append & queue_valid[write_stream];
   wire [SLOT_BITS-1:0] link_slot = tail[write_stream];
 
