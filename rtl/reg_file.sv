@@ -352,10 +352,19 @@ module reg_file
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire read_clock;
+
+  chakwal_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(~rst_n | read_strobe),
+    .scan_en(scan_en),
+    .gclk(read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       spi_read_data <= '0;
-    end else if (read_strobe) begin
+    end else begin
       spi_read_data <= read_value;
     end
   end
