@@ -165,14 +165,22 @@ module frame_router
   logic [3:0] entry_buffer;
   logic [23:0] entry_expected;
   logic entry_seen;
+  wire entry_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  chakwal_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(~rst_n | lookup_take),
+    .scan_en(scan_en),
+    .gclk(entry_clock)
+  );
+
+  always_ff @(posedge entry_clock or negedge rst_n) begin
     if (!rst_n) begin
       entry_enable <= 1'b0;
       entry_buffer <= '0;
       entry_expected <= '0;
       entry_seen <= 1'b0;
-    end else if (lookup_take) begin
+    end else begin
       {entry_enable, entry_buffer} <= map_table[lookup_vcid];
       entry_expected <= expected_table[lookup_vcid];
       entry_seen <= seen_table[lookup_vcid];
@@ -238,10 +246,21 @@ module frame_router
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sequence number and write target, loaded with the tag word
+  wire tag_take = header_take & header_store;
+  wire tag_clock;
+
+  chakwal_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(~rst_n | tag_take),
+    .scan_en(scan_en),
+    .gclk(tag_clock)
+  );
+
+  always_ff @(posedge tag_clock or negedge rst_n) begin
     if (!rst_n) begin
       sequence_number <= '0;
-    end else if (header_take & header_store) begin
+    end else begin
       sequence_number <= sequence_number + 16'd1;
     end
   end
@@ -255,11 +274,20 @@ module frame_router
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire update_clock;
+
+  chakwal_clock_gate u_update_gate (
+    .clk(clk),
+    .enable(~rst_n | (header_take & header_pass)),
+    .scan_en(scan_en),
+    .gclk(update_clock)
+  );
+
+  always_ff @(posedge update_clock or negedge rst_n) begin
     if (!rst_n) begin
       update_vcid <= '0;
       update_count <= '0;
-    end else if (header_take & header_pass) begin
+    end else begin
       update_vcid <= header_vcid;
       update_count <= header_count;
     end
@@ -298,7 +326,6 @@ module frame_router
     end
   end
 
-  wire tag_take = header_take & header_store;
   wire write_data_clock;
 
   chakwal_clock_gate u_write_data_gate (
@@ -318,11 +345,11 @@ module frame_router
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tag_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_buffer <= '0;
       write_stream <= '0;
-    end else if (header_take & header_store) begin
+    end else begin
       write_buffer <= BUFFER_BITS'(entry_buffer);
       write_stream <= buffer_stream;
     end
