@@ -4,7 +4,9 @@ Chakwal-FSD design review
 The plan was reviewed before design work by three reviewers who had only the
 Chakwal-FSD requirements and the plan, and who worked concrete cases through
 it and reported only faults they could show. A second review of the corrected
-plan found cases R2-1 to R2-6, whose fixes are made in the RTL.
+plan found cases R2-1 to R2-6, whose fixes are made in the RTL. Row CG-1
+records the hazard of the clock gates added after release 1.0 and how it is
+closed.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +204,22 @@ plan found cases R2-1 to R2-6, whose fixes are made in the RTL.
        because the expected-count table has no valid bit.
      - A valid bit per entry, cleared by ``rst_n`` and set by the first frame.
      - ``router``
+   * - CG-1
+     - serious
+     - A register moved behind a clock gate sees a synchronous clear only on
+       an edge of its gated clock. If the gate stays closed when
+       ``bist_done`` or ``tx_reset`` clears the slot states or the stream
+       read words, the old values survive the clear. A gate whose enable is
+       unknown, in capture or at the start of a simulation that begins with
+       ``rst_n`` low, gives its registers an unknown value.
+     - Every synchronous clear is part of the enable of the registers that
+       it clears, and each new gate is also open while the asynchronous
+       reset of its registers is low. Enables are decoded from registers and
+       ports alone, so the scan load sets them in capture. Because such a
+       gate is open at the edge where the reset ends, its registers need the
+       removal check of that reset to hold, or they take their data input
+       instead of keeping the reset value.
+     - ``bist``, ``tx``, ``rx`` and the rest of the bench on the RTL.
+       Four-state reset simulation on the RTL and the synthesized netlist.
+       Equivalence of the synthesized netlist with the RTL from reset.
+       Sign-off timing, removal, mode func, slow and fast corner.

@@ -662,8 +662,130 @@ the mux lies in the functional clock path and is timed with it, as section
 Clock gates
 ~~~~~~~~~~~
 
-Clock gates serve wide register banks that hold their value for many
-cycles, such as the staging registers and the channel map. Each is a ``chakwal_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on its
+The registers in the table below hold their value for many cycles and run
+on gated clocks. There is one gate for each enable, not for each bit, and an
+array with one enable per row has one gate per row. The register loads its next value at every
+edge of its gated clock, so it has no hold mux. A register that loads every
+cycle stays on its clock, because a gate would save nothing there
+(``free_slot``, ``buffer_full``, ``idle_count`` and the banks' BIST port
+registers such as ``bist_address_q``).
+
+A gate is also open while the asynchronous reset of its registers is low, so
+that they see a clock edge in reset even when a simulation starts with the
+reset already low. Only the gates of the staging registers, the read capture
+registers and ``bank_write_data``, which hold data words alone, lack this
+term. A synchronous clear (``bist_done``, ``tx_reset``) is part of the
+enable of every gated register that it clears, because the register sees
+the clear only on an edge of its gated clock.
+
+.. list-table:: Gated registers
+   :header-rows: 1
+
+   * - registers
+     - module
+     - enable
+     - gates
+     - flops
+   * - ``entry_data`` (staging entries)
+     - ``stream_arbiter``
+     - load of the entry
+     - 8
+     - 512
+   * - ``read_data``
+     - ``buffer_bank``
+     - read data valid
+     - 10
+     - 640
+   * - ``bank_write_data``
+     - ``frame_buffer``
+     - word written or fill strobe
+     - 1
+     - 64
+   * - ``next_slot``
+     - ``frame_buffer``
+     - link write to the slot
+     - 40
+     - 240
+   * - ``occupied``, ``discard``, ``filled_mark``
+     - ``frame_buffer``
+     - any change to the slot, or ``bist_done``
+     - 40
+     - 120
+   * - ``head``, ``tail``, ``read_word``
+     - ``frame_buffer``
+     - for each stream, a load of head or tail, or a read of the stream;
+       the read word also on ``tx_reset`` or ``bist_done``
+     - 12
+     - 76
+   * - ``map_enable``, ``map_buffer``
+     - ``frame_router``
+     - map write to the VCID
+     - 64
+     - 320
+   * - ``expected``, ``seen``
+     - ``frame_router``
+     - count update of the VCID
+     - 64
+     - 1,600
+   * - ``write_data``
+     - ``frame_router``
+     - tag word or bank word
+     - 1
+     - 64
+   * - ``entry_enable``, ``entry_buffer``, ``entry_expected``,
+       ``entry_seen``
+     - ``frame_router``
+     - map lookup at octet 2
+     - 1
+     - 30
+   * - ``update_vcid``, ``update_count``
+     - ``frame_router``
+     - header passed
+     - 1
+     - 30
+   * - ``sequence_number``, ``write_buffer``, ``write_stream``
+     - ``frame_router``
+     - tag word stored
+     - 1
+     - 22
+   * - ``access_write``, ``access_address``, ``access_data``
+     - ``reg_file``
+     - new SPI request
+     - 1
+     - 29
+   * - configuration registers
+     - ``reg_file``
+     - write to the register
+     - 6
+     - 69
+   * - ``counters``
+     - ``reg_file``
+     - the counter's event
+     - 10
+     - 160
+   * - ``spi_read_data``
+     - ``reg_file``
+     - read access
+     - 1
+     - 32
+   * - ``storage`` (receive FIFO words, ``sym_clk``)
+     - ``rx_capture``
+     - write to the word
+     - 8
+     - 192
+   * - total
+     -
+     -
+     - 269
+     - 4,200
+
+The gates that came after release 1.0 (``next_slot``, the slot states, the
+stream heads, tails and read words, the router's write data and header
+registers, the counters, ``spi_read_data`` and ``storage``) were chosen from
+its power at the workload, where a flop with a hold mux took about 3.9 uW
+and a gated flop 0.6 to 1.3 uW.
+
+Each gate is a ``chakwal_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on its
 test enable, so gated registers shift. In capture the gate uses its
 functional enable, which must come from registers or ports. Its value is then
 set by the scan load and is deterministic. This departs from the forced
