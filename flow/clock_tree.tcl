@@ -95,40 +95,207 @@ foreach net $trunk {
 }
 utl::info FLW 931 "clock tree: [llength $trunk] core_clk trunk nets on CLOCK_TRUNK"
 
-# timing repair behind the tree
+# bank clocks ahead of the registers that launch into them
+# A bank holds its inputs 0.34 ns past its clock at the fast corner, against 0.14 ns of clock-to-output
+# of the registers that drive it, so with the two clocks in step every bank input needs hold delay.
+# Each bank's clock pins are moved to a buffer of their own, fed from the tree level whose arrival
+# leaves the bank inputs BANK_HOLD_TARGET of hold slack at the fast corner. The read data then
+# launches earlier too, which its capture registers gain at the slow corner; the bank inputs give
+# up as much setup, of which they have several nanoseconds.
 estimate_parasitics -placement
-repair_timing_helper
+set bank_clock_cell sg13g2_buf_8
+set buffer_delay [dict create fast 0.06 slow 0.13]
 
-# scan shift hold
-# The flow's constraints time the scan inputs against their own pad clocks only, while in shift every
-# clock pad runs in phase and the chain heads on core_clk sit 2.6 ns down its tree. Hold is repaired
-# in both modes at both corners, and the cells it adds are kept from later repairs, which see one mode.
-read_sdc -mode shift $::env(SHIFT_SDC)
+# worst slack of the checks at or from a set of pins at one corner
+proc worst_slack_line {report} {
+  set worst 1e9
+  foreach line [split $report \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields end] in {(MET) (VIOLATED)}} {
+      set fields [lrange $fields 0 end-1]
+    }
+    set numbers [lrange $fields end-2 end]
+    if {[llength $fields] >= 4 && [llength [lsearch -all -not -regexp $numbers {^-?[0-9]+\.[0-9]+$}]] == 0} {
+      set worst [expr {min($worst, [lindex $numbers end])}]
+    }
+  }
+  return $worst
+}
 
-# Repair here padded out_ready so far that the functional setup of the same paths was lost (3.3 ns
-# in a trial), so their shift hold is left to the ECO stage, which adds a measured delay chain.
-set_mode shift
-set_false_path -hold -from [get_ports {out_ready[*]}]
-foreach corner {slow fast} {
-  set libraries [lmap library [get_libs *_${corner}_*] {get_name $library}]
-  define_scene func_$corner -mode func -liberty $libraries
-  define_scene shift_$corner -mode shift -liberty $libraries
+proc corner_slack {pins corner path_delay} {
+  with_output_to_variable report {
+    report_checks -path_delay $path_delay -corner $corner -to $pins -format end -group_path_count 1000
+  }
+  return [worst_slack_line $report]
 }
-set_mode func
-estimate_parasitics -placement
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+
+proc from_pins {pins corner} {
+  with_output_to_variable report {
+    report_checks -path_delay max -corner $corner -from $pins -format end -group_path_count 1000
+  }
+  return [worst_slack_line $report]
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set added 0
+
+proc clock_arrival {pin corner} {
+  return [get_property $pin [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]]
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+set banks {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    incr added
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks $inst
   }
 }
-utl::info FLW 932 "clock tree: $added cells added for hold in scan shift, kept from later repairs"
+set bank_rows {}
+set index 0
+foreach bank $banks {
+  set name [$bank getName]
+  set clock_terms {}
+  set data_pins {}
+  set output_pins {}
+  foreach term [$bank getITerms] {
+    set mterm [$term getMTerm]
+    if {[$term getNet] eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $term]
+    if {[$mterm getSigType] eq "CLOCK"} {
+      lappend clock_terms $term
+    } elseif {[$term isInputSignal]} {
+      lappend data_pins $pin
+    } elseif {[$term isOutputSignal]} {
+      lappend output_pins $pin
+    }
+  }
+  set clock_pin [sta::db_to_sta_pin [lindex $clock_terms 0]]
+  set needed [dict create]
+  foreach corner {fast slow} {
+    dict set needed $corner [expr {$::env(BANK_HOLD_TARGET) - [corner_slack $data_pins $corner min]}]
+  }
+
+  # nets of the same sense up the tree, latest first
+  set candidates {}
+  set net [[lindex $clock_terms 0] getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    if {!$inverted} {
+      lappend candidates $net
+    }
+    if {[get_property [lindex [get_lib_cells [[[$driver getInst] getMaster] getName]] 0] is_inverter]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [input_net [$driver getInst]]
+  }
+  set arrivals [lmap corner {fast slow} {clock_arrival $clock_pin $corner}]
+
+  # skip the nets that the estimate already rules out
+  set start 0
+  foreach candidate $candidates {
+    set driver [sta::db_to_sta_pin [net_driver $candidate]]
+    set reaches 1
+    foreach corner {fast slow} arrival $arrivals {
+      if {$arrival - [clock_arrival $driver $corner] - [dict get $buffer_delay $corner] < [dict get $needed $corner]} {
+        set reaches 0
+      }
+    }
+    if {$reaches} {
+      break
+    }
+    incr start
+  }
+
+  # the bank's own buffer, moved up the tree until both corners meet the target as measured
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_cell] bank_clock_buffer_$index]
+  set bank_net [odb::dbNet_create $block bank_clock_$index]
+  $bank_net setSigType CLOCK
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      set buffer_input $term
+    } elseif {[$term isOutputSignal]} {
+      $term connect $bank_net
+    }
+  }
+  foreach term $clock_terms {
+    $term disconnect
+    $term connect $bank_net
+  }
+  # The bank's hold time grows with the slew at its clock pin (0.34 to 0.89 ns at the fast corner
+  # behind 600 um of wire), so the buffer sits in the channel beside the pin, outside the keep-out.
+  set pin_box [[lindex $clock_terms 0] getBBox]
+  set bank_box [$bank getBBox]
+  set halo [$bank getHalo]
+  set step [expr {($halo eq "NULL" ? 0 : [$halo yMax]) + [ord::microns_to_dbu 5]}]
+  if {[$pin_box yMin] - [$bank_box yMin] > [$bank_box yMax] - [$pin_box yMax]} {
+    set buffer_y [expr {[$bank_box yMax] + $step}]
+  } else {
+    set buffer_y [expr {[$bank_box yMin] - $step - [[$buffer getMaster] getHeight]}]
+  }
+  $buffer setLocation [$pin_box xMin] $buffer_y
+  $buffer setPlacementStatus PLACED
+  set tap NULL
+  foreach candidate [lrange $candidates $start end] {
+    if {[$buffer_input getNet] ne "NULL"} {
+      $buffer_input disconnect
+    }
+    $buffer_input connect $candidate
+    estimate_parasitics -placement
+    set met 1
+    foreach corner {fast slow} {
+      if {[corner_slack $data_pins $corner min] < $::env(BANK_HOLD_TARGET)} {
+        set met 0
+      }
+    }
+    if {$met} {
+      set tap $candidate
+      break
+    }
+  }
+  if {$tap eq "NULL"} {
+    utl::error FLW 933 "clock tree: no tree level gives $name [dict get $needed fast] ns of lead at fast and [dict get $needed slow] ns at slow"
+  }
+  lappend bank_rows [list $name [sta::db_to_sta_pin [$buffer findITerm X]] $data_pins $output_pins $arrivals [$tap getName]]
+  incr index
+}
+global_connect
+
+# measured against the tree as built
+estimate_parasitics -placement
+foreach row $bank_rows {
+  lassign $row name clock_pin data_pins output_pins arrivals tap
+  set figures {}
+  foreach corner {fast slow} arrival $arrivals {
+    lappend figures [format "%s: %.3f ns earlier, input hold %.3f ns, input setup %.3f ns, read setup %.3f ns" $corner \
+      [expr {$arrival - [clock_arrival $clock_pin $corner]}] [corner_slack $data_pins $corner min] \
+      [corner_slack $data_pins $corner max] [from_pins $output_pins $corner]]
+  }
+  utl::info FLW 934 "clock tree: $name fed from $tap; [join $figures {; }]"
+}
+
+# setup repair behind the tree
+source $::env(DESIGN_HOME)/flow/repair_setup.tcl
+repair_timing_helper
 
 detailed_placement
 check_placement -verbose
