@@ -146,7 +146,7 @@ proc chain_order {units x y} {
 # stitch and describe the chains
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# chain k shifts in on sym_data\[k\] and out on out_data\[k\]"
-puts $chain_file "# index clock length first_flop last_flop"
+puts $chain_file "# index clock length first_flop last_flop head_edge"
 set lengths {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set clock [expr {[dict exists $special_chains $index] ? [dict get $special_chains $index] : "core_clk"}]
@@ -154,7 +154,23 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set pad [[driver_of $scan_in] getInst]
   set flops [chain_order [dict get $chain_units $index] {*}[center $pad]]
 
+  # scan-in latch
+  # The tester changes a scan input at its clock pad's edge, while a rising-edge head sits up to
+  # 2.3 ns down its clock tree. A latch beside the head, open while the head's clock is high, holds
+  # the bit until that edge has passed, so the head needs no hold delay, and the functional bound
+  # on the scan input ends at the latch. A falling-edge head samples half a period later and takes
+  # its input directly, and the sym_clk head, 0.5 ns down its tree, needs only a short delay.
   set previous $scan_in
+  set head [lindex $flops 0]
+  if {$clock eq "core_clk" && ![lindex [clock_root $head] 1]} {
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dlhq_1] scan_in_latch_$index]
+    $latch setLocation [[$head getBBox] xMin] [[$head getBBox] yMin]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $scan_in
+    [$latch findITerm GATE] connect [[$head findITerm CLK] getNet]
+    set previous [odb::dbNet_create $block scan_in_$index]
+    [$latch findITerm Q] connect $previous
+  }
   foreach flop $flops {
     [$flop findITerm SCD] connect $previous
     set previous [[$flop findITerm Q] getNet]
@@ -175,7 +191,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
 
   set ends [lmap flop [list [lindex $flops 0] [lindex $flops end]] {string map {\\ {}} [$flop getName]}]
-  puts $chain_file "$index $clock [llength $flops] [join $ends]"
+  set edge [expr {[lindex [clock_root $head] 1] ? "fall" : "rise"}]
+  puts $chain_file "$index $clock [llength $flops] [join $ends] $edge"
   lappend lengths [llength $flops]
 }
 close $chain_file

@@ -18,6 +18,7 @@ PASS = [
     (re.compile(r"^sg13g2_IOPadIn$"), "p2c", "pad"),
     (re.compile(r"^sg13g2_IOPadOut\d+mA$"), "pad", "c2p"),
     (re.compile(r"^sg13g2_dllrq_\d+$"), "Q", "D"),
+    (re.compile(r"^sg13g2_dlhq_\d+$"), "Q", "D"),
 ]
 CLOCK_PASS = PASS + [
     (re.compile(r"^sg13g2_slgcp_\d+$"), "GCLK", "CLK"),
@@ -116,8 +117,8 @@ def read_chains(path):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
-            raise CannotRun(f"{path}:{number}: not 'index clock length first_flop last_flop'")
+        if len(fields) != 6 or not fields[0].isdigit() or not fields[2].isdigit() or fields[5] not in ("rise", "fall"):
+            raise CannotRun(f"{path}:{number}: not 'index clock length first_flop last_flop head_edge'")
         chains.append((int(fields[0]), fields[1], int(fields[2]), fields[3], fields[4]))
     return chains
 

@@ -4,6 +4,7 @@ module scan_shift_tb;
 
   localparam real HALF_PERIOD_NS = 20.0;
   localparam int EXTRA_CYCLES = 32;
+  localparam real INPUT_DELAY_NS = 5.0;
 
   logic core_clk = 1'b0;
   logic sym_clk = 1'b0;
@@ -27,11 +28,12 @@ module scan_shift_tb;
 
   chakwal dut (.*);
 
-  // chain description, one line per chain: index clock length first_flop last_flop
+  // chain description, one line per chain: index clock length first_flop last_flop head_edge
   string clocks [3] = '{"core_clk", "sym_clk", "spi_sck"};
   int chain_index [$];
   string chain_clock [$];
   int chain_length [$];
+  int chain_delay [$];
   int errors = 0;
 
   task automatic read_chains(input string path, input int expected);
@@ -43,6 +45,7 @@ module scan_shift_tb;
     string clock;
     string first;
     string last;
+    string head_edge;
     bit [15:0] seen;
 
     file = $fopen(path, "r");
@@ -56,8 +59,11 @@ module scan_shift_tb;
       if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
         continue;
       end
-      if ($sscanf(line, "%d %s %d %s %s", index, clock, length, first, last) != 5) begin
-        $fatal(1, "scan shift: CANNOT RUN, %s:%0d is not 'index clock length first_flop last_flop'", path, number);
+      if ($sscanf(line, "%d %s %d %s %s %s", index, clock, length, first, last, head_edge) != 6) begin
+        $fatal(1, "scan shift: CANNOT RUN, %s:%0d is not 'index clock length first_flop last_flop head_edge'", path, number);
+      end
+      if (!(head_edge inside {"rise", "fall"})) begin
+        $fatal(1, "scan shift: CANNOT RUN, %s:%0d: head edge %s", path, number, head_edge);
       end
       if (index < 0 || index > 15 || seen[index]) begin
         $fatal(1, "scan shift: CANNOT RUN, %s:%0d: chain %0d is outside 0 to 15 or given twice", path, number, index);
@@ -69,6 +75,7 @@ module scan_shift_tb;
       chain_index.push_back(index);
       chain_clock.push_back(clock);
       chain_length.push_back(length);
+      chain_delay.push_back(head_edge == "rise" ? 1 : 0);
     end
     $fclose(file);
     if (chain_index.size() != expected) begin
@@ -76,14 +83,25 @@ module scan_shift_tb;
     end
   endtask
 
-  task automatic pulse(input string clock);
+  // The tester changes the scan inputs inside the shift mode's input window after the rising
+  // edge, so a rising-edge head takes each bit at the next pulse and a falling-edge head at the
+  // falling edge of the same pulse.
+  task automatic pulse(input string clock, input int members [$], ref bit sent [int][$]);
+    int chain;
+
     #(HALF_PERIOD_NS / 2);
     case (clock)
       "core_clk": core_clk = 1'b1;
       "sym_clk": sym_clk = 1'b1;
       "spi_sck": spi_sck = 1'b1;
     endcase
-    #(HALF_PERIOD_NS);
+    #(INPUT_DELAY_NS);
+    foreach (members[member]) begin
+      chain = members[member];
+      sent[chain].push_back(1'($urandom));
+      sym_data[chain_index[chain]] = sent[chain][$];
+    end
+    #(HALF_PERIOD_NS - INPUT_DELAY_NS);
     core_clk = 1'b0;
     sym_clk = 1'b0;
     spi_sck = 1'b0;
@@ -110,25 +128,20 @@ module scan_shift_tb;
     if (members.size() == 0) begin
       return;
     end
-    cycles += EXTRA_CYCLES;
+    cycles += EXTRA_CYCLES + 1;
     for (int cycle = 1; cycle <= cycles; cycle++) begin
+      pulse(clock, members, sent);
       foreach (members[member]) begin
         chain = members[member];
-        sent[chain].push_back(1'($urandom));
-        sym_data[chain_index[chain]] = sent[chain][cycle - 1];
-      end
-      pulse(clock);
-      foreach (members[member]) begin
-        chain = members[member];
-        if (cycle >= chain_length[chain]) begin
-          expected = sent[chain][cycle - chain_length[chain]];
+        if (cycle >= chain_length[chain] + chain_delay[chain]) begin
+          expected = sent[chain][cycle - chain_length[chain] - chain_delay[chain]];
           compared++;
           if (out_data[chain_index[chain]] !== expected) begin
             wrong++;
             if (wrong <= 5) begin
               $error("chain %0d on %s: out_data[%0d] is %b after %0d shifts, %b went in %0d shifts before",
                      chain_index[chain], clock, chain_index[chain], out_data[chain_index[chain]], cycle, expected,
-                     chain_length[chain]);
+                     chain_length[chain] + chain_delay[chain]);
             end
           end
         end
