@@ -26,8 +26,8 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pad_ring.tcl flow/tracks.tcl \
   flow/route_layers.tcl flow/macros.tcl flow/pdn.tcl flow/pad_straps.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_SCRIPTS := flow/config.mk flow/legalize.tcl $(wildcard flow/scan_stitch.tcl)
-CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/route_layers.tcl
+CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/repair_setup.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/route_layers.tcl flow/repair_setup.tcl flow/decap.tcl
 ECO_SCRIPTS := flow/config.mk flow/route_layers.tcl flow/eco.tcl $(CONSTRAINT_FILES)
 
 include tools/tools.mk
@@ -103,6 +103,7 @@ $(FINAL_RESULTS)/5_route.odb: $(BUILD)/stamps/eco
 	@mkdir -p $(FINAL_RESULTS) $(FINAL_REPORTS)
 	cp $(RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
 	ODB_FILE=$(RESULTS)/5_route.odb SDC_FILE=$(RESULTS)/5_route.sdc ECO_ODB_FILE=$@.new ECO_REPORTS=$(FINAL_REPORTS) \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl > $(FINAL_REPORTS)/eco.log 2>&1 || (tail -20 $(FINAL_REPORTS)/eco.log; false)
 	@grep -e 'FLW-096[3-6]' -e 'DRT-0199' -e 'ANT-000' $(FINAL_REPORTS)/eco.log
 	mv -f $@.new $@
@@ -222,3 +223,6 @@ $(VIEWS)/chakwal_%.lib: $(HANDOFF)/final.odb scripts/write_views.tcl $(CONSTRAIN
 include mk/ci.mk
 include mk/decks.mk
 include mk/handoff.mk
+include mk/records.mk
+include mk/decap.mk
+include mk/correlation.mk

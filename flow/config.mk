@@ -61,6 +61,7 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/legalize.tcl
 # wires from the pads by itself, and a buffer distance only made the core_clk tree deeper (36 levels
 # against 17, 3.1 ns of latency against 2.2).
 export HOLD_SLACK_MARGIN = 0.1
+export BANK_HOLD_TARGET = 0.15
 export CTS_CLUSTER_SIZE = 8
 CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
@@ -73,9 +74,17 @@ export POST_CTS_TCL = $(DESIGN_HOME)/flow/clock_tree.tcl
 
 # hold ECO on the routed database, on extracted parasitics in both modes at both corners
 export ECO_HOLD_MARGIN = 0.13
+export ECO_PASSES = 3
 export ECO_SETUP_MARGIN = 0.1
+# sign-off's minimum and maximum RC corners scale the nominal extraction's capacitance by these factors
+export ECO_CAP_SCALE = fast 0.88 slow 1.12
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/repair_setup.tcl
 
 # route and finish
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_HOME)/flow/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/final_ports.tcl
 

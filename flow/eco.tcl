@@ -5,6 +5,26 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(ODB_FILE)
+
+# via resistance from the technology LEF; the flow's earlier stages stored the platform's wire
+# estimate in the database, a tenth of it
+set cut_resistance [dict create]
+set lef [open $::env(TECH_LEF)]
+set layer {}
+set cut 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    dict set cut_resistance $layer $ohms
+  }
+}
+close $lef
+if {[dict size $cut_resistance] == 0} {
+  utl::error FLW 975 "eco: no via resistance found in $::env(TECH_LEF)"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(DESIGN_HOME)/flow/route_layers.tcl
 set block [ord::get_db_block]
@@ -21,25 +41,21 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode shift
 set_false_path -hold -from [get_ports {out_ready[*]}]
 
-# Sign-off's extraction puts 5 to 7% more delay on the clock tree at the fast corner. That takes about
-# 0.02 ns of hold from a path between two registers, which the hold margin covers, and up to 0.07 ns
-# from a scan input, whose launch clock is ideal. For this repair alone the scan inputs arrive
-# 0.05 ns earlier than the constraints say.
-set_input_delay -clock sym_clk -min -0.05 [get_ports {sym_data[*]}]
-foreach corner $::env(CORNERS) {
-  set libraries [lmap library [get_libs *_${corner}_*] {get_name $library}]
-  define_scene func_$corner -mode func -liberty $libraries
-  define_scene shift_$corner -mode shift -liberty $libraries
-}
 set_mode func
 
-# routed parasitics
+# routed parasitics, as sign-off extracts them
 # Placement and global-route estimates put about 0.2 ns more wire delay on the short paths into the
-# banks than extraction does, so hold is repaired here on extracted parasitics.
+# banks than extraction does, so hold is repaired here on extracted parasitics. The extraction takes
+# the technology's via resistance, and each corner scales the capacitance as sign-off's minimum and
+# maximum RC corners do (ECO_CAP_SCALE). With the platform's via resistance and nominal capacitance,
+# paths launched at a port read up to 0.15 ns more hold slack at the fast corner than sign-off finds.
 # The extraction also puts about 1.5 pF on the pin shape of each pad cell, which sign-off's does not,
-# and that slows every port by up to 3 ns. The nets between ports and pads are left out of the file
-# that is read back, so they keep their pin capacitance alone.
+# and that slows every port by up to 3 ns. The nets between ports and pads are left out of the files
+# that are read back, so they keep their pin capacitance alone.
 proc read_extracted {name} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   set spef $::env(ECO_REPORTS)/$name.spef
   write_spef $spef.all
@@ -66,16 +82,57 @@ proc read_extracted {name} {
   }
   close $source
   close $target
-  read_spef $spef
-  utl::info FLW 967 "eco: $name parasitics read without $port_nets port nets"
+
+  # one file for each corner, differing only in the capacitance unit
+  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+    set source [open $spef]
+    set target [open $spef.$corner w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^[*]C_UNIT\s+(\S+)\s+(\S+)} $line -> unit units]} {
+        set line "*C_UNIT [expr {$unit * $scale}] $units"
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    read_spef -name extracted_$corner $spef.$corner
+    if {![info exists ::extracted_scenes]} {
+      foreach mode {func shift} {
+        define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}] \
+          -spef extracted_$corner
+      }
+    }
+  }
+  set ::extracted_scenes 1
+  set_mode func
+  utl::info FLW 967 "eco: $name parasitics read without $port_nets port nets, capacitance scaled by corner ($::env(ECO_CAP_SCALE))"
 }
 
+# the corners that define_corners made stay as scenes without parasitics, so reports name the four
 proc report_worst {label} {
+  set scenes {func_fast shift_fast func_slow shift_slow}
   utl::info FLW 964 "eco $label: worst setup and hold"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_checks -path_delay min -group_path_count 10 -format end
-  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -scenes $scenes -group_path_count 10 -format end
+  report_checks -path_delay max -scenes $scenes -group_path_count 3 -format end
+}
+
+# worst slack of the checks at one pin in one scene, from the end report
+proc pin_slack {pin scene path_delay} {
+  with_output_to_variable report {
+    report_checks -path_delay $path_delay -scenes $scene -to $pin -format end
+  }
+  set worst 1e9
+  foreach line [split $report \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields end] in {(MET) (VIOLATED)}} {
+      set fields [lrange $fields 0 end-1]
+    }
+    set numbers [lrange $fields end-2 end]
+    if {[llength $fields] >= 4 && [llength [lsearch -all -not -regexp $numbers {^-?[0-9]+\.[0-9]+$}]] == 0} {
+      set worst [expr {min($worst, [lindex $numbers end])}]
+    }
+  }
+  return $worst
 }
 
 read_extracted eco_before
@@ -94,7 +151,6 @@ proc net_terminals {block} {
   }
   return $terminals
 }
-set terminals_before [net_terminals $block]
 
 # In shift the tester may drive out_ready at the core_clk pad edge, while ready_q sits
 # 2.3 ns down the core_clk tree. Four of the longest delay gates add about 2.2 ns of
@@ -127,84 +183,318 @@ if {[llength $targets] != 4} {
   utl::error FLW 960 "eco: [llength $targets] out_ready pad nets found, 4 expected"
 }
 
-# fillers out, routes held for the edit
-remove_fillers
-global_route -start_incremental
-
-# delay chains
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getPlacementStatus]
-}
-foreach target $targets {
-  lassign $target name net loads
-  set load_pins [lmap load $loads {sta::db_to_sta_pin $load}]
-  for {set index 0} {$index < $chain_length} {incr index} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
-      -buffer_name ${name}_delay${index}_ -net_name ${name}_delay${index}_
+# chain heads: the scan data pins behind the sym_data pads, directly or through a scan-in latch,
+# with the pin that carries each scan input's functional bound
+set heads {}
+foreach port [get_ports {sym_data[*]}] {
+  set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach term [$port_net getITerms] {
+    set pad_output [[$term getInst] findITerm p2c]
+    if {$pad_output eq "NULL" || [$pad_output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$pad_output getNet] getITerms] {
+      set pin [[$load getMTerm] getName]
+      if {[$load isInputSignal] && $pin eq "SCD"} {
+        lappend heads [list [get_full_name $port] $load $load]
+      } elseif {[$load isInputSignal] && $pin eq "D" && [string match sg13g2_dlhq_* [[[$load getInst] getMaster] getName]]} {
+        foreach head [[[[$load getInst] findITerm Q] getNet] getITerms] {
+          if {[$head isInputSignal] && [[$head getMTerm] getName] eq "SCD"} {
+            lappend heads [list [get_full_name $port] $head $load]
+          }
+        }
+      }
+    }
   }
+}
+if {[llength $heads] == 0} {
+  utl::error FLW 968 "eco: no chain head found behind the sym_data pads"
 }
 
 # hold in both modes at both corners
-# The setup margin keeps the new cells off the scan input paths, whose functional bound of one core
-# period from the pad leaves them 0.16 ns.
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set eco_hold_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -skip_size_down -skip_last_gasp
-set hold_added [expr {[llength [$block getInsts]] - $eco_hold_before}]
-utl::info FLW 966 "eco: $hold_added cells added for hold"
-
-# only the new cells move
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus [dict get $before [$inst getName]]
-  }
-}
-check_placement -verbose
-global_connect
-
-# reroute the nets whose pins changed
-set terminals_after [net_terminals $block]
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set changed [expr {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne [dict get $terminals_after $name]}]
-  if {!$changed} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-utl::info FLW 965 "eco: $touched nets rerouted"
-global_route -end_incremental
-set drc_report $::env(ECO_REPORTS)/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-if {[file size $drc_report] > 0} {
-  utl::error FLW 961 "eco: the router left violations, see $drc_report"
-}
-set antennas [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log]
-if {$antennas > 0} {
-  utl::error FLW 962 "eco: $antennas antenna violations"
+# Each end under the margin gets one delay cell sized to what it still misses, placed ahead of all
+# the ends on its net that miss too, and the round repeats until no end is left. A cell that would
+# take an end's setup below the setup margin at the slow corner is not placed, and the end is
+# reported. The chain heads' scan inputs need the longest chains: the tester launches them at the
+# pad clock's edge, and the heads sit about 1 ns (fast) to 2.3 ns (slow) down the core_clk tree.
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set cell_delay [dict create \
+  sg13g2_dlygate4sd3_1 {fast 0.24 slow 0.58} sg13g2_dlygate4sd2_1 {fast 0.13 slow 0.30} \
+  sg13g2_dlygate4sd1_1 {fast 0.09 slow 0.20} sg13g2_buf_1 {fast 0.04 slow 0.10}]
+set margin $::env(ECO_HOLD_MARGIN)
+set scenes {}
+foreach corner $::env(CORNERS) {
+  lappend scenes func_$corner shift_$corner
 }
 
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+# pins of the ends under a slack, in one scene, from the end report
+proc ends_under {scene limit} {
+  with_output_to_variable report {
+    report_checks -path_delay min -scenes $scene -slack_max $limit -group_path_count 100000 \
+      -endpoint_path_count 1 -format end
+  }
+  set ends {}
+  foreach line [split $report \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields end] in {(MET) (VIOLATED)}} {
+      set fields [lrange $fields 0 end-1]
+    }
+    set numbers [lrange $fields end-2 end]
+    if {[llength $fields] >= 4 && [llength [lsearch -all -not -regexp $numbers {^-?[0-9]+\.[0-9]+$}]] == 0} {
+      lappend ends [lindex $fields 0] [lindex $numbers end]
+    }
+  }
+  return $ends
+}
 
-# fillers back into the gaps
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-utl::info FLW 963 "eco: $added cells added, [expr {$added - $hold_added}] in the out_ready chains and $hold_added for hold"
+# the pin to delay for an end: the end itself, or for an output port the input of its pad
+proc load_term {block name} {
+  if {[string first / $name] < 0} {
+    set port [$block findBTerm $name]
+    foreach term [[$port getNet] getITerms] {
+      foreach pin [[$term getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ni [list NULL [$port getNet]] && [[$pin getNet] getSigType] eq "SIGNAL"} {
+          return $pin
+        }
+      }
+    }
+    return NULL
+  }
+  return [sta::sta_to_db_pin [get_pins $name]]
+}
+
+# what each end under the margin misses, by corner
+proc ends_missing {block scenes margin} {
+  set missing [dict create]
+  foreach scene $scenes {
+    set corner [lindex [split $scene _] end]
+    foreach {name slack} [ends_under $scene $margin] {
+      set term [load_term $block $name]
+      if {$term eq "NULL"} {
+        utl::error FLW 971 "eco: no pin to delay for $name"
+      }
+      set need [expr {$margin - $slack}]
+      if {![dict exists $missing $term $corner] || [dict get $missing $term $corner] < $need} {
+        dict set missing $term $corner $need
+      }
+    }
+  }
+  return $missing
+}
+
+proc cell_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The cells are placed, routed and extracted in passes, since an end's slack on the nets that a
+# pass has changed is known only once they are routed again.
+set cells_at_start [cell_count $block]
+set hold_added 0
+set head_terms [lmap head $heads {lindex $head 1}]
+set head_cells 0
+set held_back {}
+set chains_built 0
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  if {$pass > 1} {
+    read_extracted eco_pass$pass
+  }
+  set missing [ends_missing $block $scenes $margin]
+  utl::info FLW 973 "eco: pass $pass finds [dict size $missing] ends under the hold margin of $margin ns"
+  if {[dict size $missing] == 0 && $chains_built} {
+    break
+  }
+  set terminals_before [net_terminals $block]
+
+  # decoupling cells are taken out with the fillers and put back where no new cell lands
+  set decaps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(DECAP_CELLS)} {
+      lappend decaps [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getPlacementStatus]
+  }
+
+  # out_ready delay chains, in the first pass
+  if {!$chains_built} {
+    foreach target $targets {
+      lassign $target name net loads
+      set load_pins [lmap load $loads {sta::db_to_sta_pin $load}]
+      for {set index 0} {$index < $chain_length} {incr index} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
+          -buffer_name ${name}_delay${index}_ -net_name ${name}_delay${index}_
+      }
+    }
+    set chains_built 1
+  }
+
+  for {set round 0} {$round < 16} {incr round} {
+    if {$round > 0} {
+      set missing [ends_missing $block $scenes $margin]
+    }
+    if {[dict size $missing] == 0} {
+      break
+    }
+
+    # ends on one net share a cell
+    set groups [dict create]
+    dict for {term needs} $missing {
+      if {$term in $held_back} {
+        continue
+      }
+      dict lappend groups [[$term getNet] getName] $term
+    }
+    if {[dict size $groups] == 0} {
+      break
+    }
+    dict for {net terms} $groups {
+      set needs [dict create]
+      set setup_room 1e9
+      foreach term $terms {
+        dict for {corner need} [dict get $missing $term] {
+          if {![dict exists $needs $corner] || [dict get $needs $corner] > $need} {
+            dict set needs $corner $need
+          }
+        }
+        set pin [sta::db_to_sta_pin $term]
+        foreach mode {func shift} {
+          set setup_room [expr {min($setup_room, [pin_slack $pin ${mode}_slow max] - $::env(ECO_SETUP_MARGIN))}]
+        }
+      }
+      set chosen [lindex $delay_cells end]
+      foreach cell $delay_cells {
+        set fits 1
+        dict for {corner need} $needs {
+          if {[dict get $cell_delay $cell $corner] > $need + 0.02} {
+            set fits 0
+          }
+        }
+        if {$fits} {
+          set chosen $cell
+          break
+        }
+      }
+      if {[dict get $cell_delay $chosen slow] > $setup_room} {
+        lappend held_back {*}$terms
+        continue
+      }
+      set load_pins [lmap term $terms {sta::db_to_sta_pin $term}]
+      insert_buffer -buffer_cell $chosen -load_pins $load_pins -buffer_name eco_hold_ -net_name eco_hold_
+      incr hold_added
+      if {[llength [lsearch -all -inline -exact $head_terms [lindex $terms 0]]] > 0} {
+        incr head_cells
+      }
+    }
+  }
+
+  # only the new cells move
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus [dict get $before [$inst getName]]
+    }
+  }
+
+  # decoupling cells back where they stood, unless a cell now stands there: a new cell, or an
+  # antenna diode that the router's repair put over one
+  set taken_spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      set box [$inst getBBox]
+      dict lappend taken_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set restored 0
+  foreach decap $decaps {
+    lassign $decap name master orient x y
+    set right [expr {$x + [$master getWidth]}]
+    set taken 0
+    if {[dict exists $taken_spans $y]} {
+      foreach span [dict get $taken_spans $y] {
+        if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+          set taken 1
+          break
+        }
+      }
+    }
+    if {!$taken} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  utl::info FLW 970 "eco: pass $pass puts back $restored of [llength $decaps] decoupling cells, [expr {[llength $decaps] - $restored}] gave way to other cells"
+  check_placement -verbose
+  global_connect
+
+  # reroute the nets whose pins changed
+  set terminals_after [net_terminals $block]
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne [dict get $terminals_after $name]}]
+    if {!$changed} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  utl::info FLW 965 "eco: pass $pass reroutes $touched nets"
+  global_route -end_incremental
+  set drc_report $::env(ECO_REPORTS)/eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  if {[file size $drc_report] > 0} {
+    utl::error FLW 961 "eco: the router left violations, see $drc_report"
+  }
+  set antennas [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log]
+  if {$antennas > 0} {
+    utl::error FLW 962 "eco: $antennas antenna violations"
+  }
+
+  # fillers back into the gaps
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+foreach term $held_back {
+  set pin [sta::db_to_sta_pin $term]
+  utl::warn FLW 972 "eco: [get_full_name $pin] keeps hold [format %.3f [pin_slack $pin shift_fast min]] ns (shift, fast), since delay would cost its setup"
+}
+set added [expr {[cell_count $block] - $cells_at_start}]
+utl::info FLW 963 "eco: $added cells added, [expr {$added - $hold_added}] in the out_ready chains and $hold_added for hold, $head_cells of them at the chain heads"
 
 read_extracted eco_after
 report_worst after
+set missing [ends_missing $block $scenes $margin]
+if {[dict size $missing] > 0} {
+  utl::warn FLW 974 "eco: [dict size $missing] ends stay under the hold margin after $::env(ECO_PASSES) passes"
+}
+foreach head $heads {
+  lassign $head port term input
+  set pin [sta::db_to_sta_pin $term]
+  set figures [lmap scene $scenes {format "%s %.3f" $scene [pin_slack $pin $scene min]}]
+  utl::info FLW 969 "eco: $port chain head [[$term getInst] getName], hold [join $figures {, }] ns, functional setup [format %.3f [pin_slack [sta::db_to_sta_pin $input] func_slow max]] ns"
+}
 
 write_db $::env(ECO_ODB_FILE)
