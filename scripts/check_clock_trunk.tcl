@@ -18,7 +18,6 @@ if {[catch {read_def $::env(DEF_FILE)} error]} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set port_name [expr {[info exists ::env(CLOCK_PORT)] ? $::env(CLOCK_PORT) : "core_clk"}]
-set levels [expr {[info exists ::env(TRUNK_LEVELS)] ? $::env(TRUNK_LEVELS) : 2}]
 set buffers [expr {[info exists ::env(CLOCK_BUFFERS)] ? $::env(CLOCK_BUFFERS) : {^sg13g2_(buf|inv)_[0-9]+$}}]
 set taper_length [ord::microns_to_dbu [expr {[info exists ::env(TAPER_LENGTH)] ? $::env(TAPER_LENGTH) : 1.2}]]
 
@@ -58,17 +57,18 @@ proc buffer_outputs {net pattern} {
   return $found
 }
 
-set trunk [list [list 0 $root]]
-set frontier [list $root]
-for {set level 1} {$level < $levels} {incr level} {
-  set next {}
-  foreach net $frontier {
-    foreach output [buffer_outputs $net $buffers] {
-      lappend trunk [list $level $output]
-      lappend next $output
-    }
+# the pad net, the unbranched chain of buffers below it, and the first net that branches
+set trunk {}
+set net $root
+set level 0
+while {$net ne "NULL"} {
+  lappend trunk [list $level $net]
+  set outputs [buffer_outputs $net $buffers]
+  if {[llength [$net getITerms]] != 2 || [llength $outputs] != 1} {
+    break
   }
-  set frontier $next
+  set net [lindex $outputs 0]
+  incr level
 }
 if {[llength [buffer_outputs $root $buffers]] == 0} {
   puts "clock trunk: FAIL, the $port_name pad net [$root getName] drives no clock buffer, so no trunk was built"
@@ -169,7 +169,7 @@ foreach entry $trunk {
   puts [format "%-5s %-28s %d pin tapers up to %s um left at the default width" $level $name $tapers [microns $taper_length]]
 }
 
-set summary "[llength $trunk] nets from the $port_name pad to the first $levels buffer levels"
+set summary "[llength $trunk] nets from the $port_name pad down to its first branching net"
 if {$failures > 0} {
   puts "clock trunk: FAIL, $failures layers of $summary miss double width or spacing"
   exit 1
