@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
   if {$clock ni {core_clk sym_clk spi_sck}} {
     utl::error FLW 953 "scan: [$inst getName] is clocked from $clock"
   }
-  dict lappend units $clock [list {*}[center $inst] $falling $members]
+  dict lappend units $clock [list {*}[center $inst] $falling $members [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # core units cut into bands of equal flop count
@@ -119,15 +119,24 @@ foreach unit $core_units {
 # falling-edge units lead, each group in nearest-neighbour order from the scan input
 # a falling-edge flop behind a rising-edge one would take the bit that flop
 # took on the same pulse, and one bit would be lost per shift
+# The order stays on one clock net, a clock gate's or the root's, until its units are used up:
+# flops behind one gate share a branch of the tree, while a step between branches can meet a
+# clock up to a gate's delay later and then needs hold delay.
 proc chain_order {units x y} {
   set order {}
   foreach edge {1 0} {
     set left [lsearch -all -inline -index 2 $units $edge]
+    set net {}
     while {[llength $left] > 0} {
       set best 0
       set best_distance inf
       set position 0
+      set same_net [expr {[lsearch -index 4 -exact $left $net] >= 0}]
       foreach unit $left {
+        if {$same_net && [lindex $unit 4] ne $net} {
+          incr position
+          continue
+        }
         set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
         if {$distance < $best_distance} {
           set best $position
@@ -136,6 +145,7 @@ proc chain_order {units x y} {
         incr position
       }
       lassign [lindex $left $best] x y
+      set net [lindex $left $best 4]
       lappend order {*}[lindex $left $best 3]
       set left [lreplace $left $best $best]
     }
