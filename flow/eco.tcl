@@ -37,10 +37,6 @@ set_mode func
 read_sdc $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 
-# the out_ready delay chains below set the shift hold of those paths by themselves
-set_mode shift
-set_false_path -hold -from [get_ports {out_ready[*]}]
-
 set_mode func
 
 # routed parasitics, as sign-off extracts them
@@ -228,9 +224,9 @@ foreach corner $::env(CORNERS) {
 }
 
 # pins of the ends under a slack, in one scene, from the end report
-proc ends_under {scene limit} {
+proc ends_under {scene limit {path_delay min}} {
   with_output_to_variable report {
-    report_checks -path_delay min -scenes $scene -slack_max $limit -group_path_count 100000 \
+    report_checks -path_delay $path_delay -scenes $scene -slack_max $limit -group_path_count 100000 \
       -endpoint_path_count 1 -format end
   }
   set ends {}
@@ -261,6 +257,15 @@ proc load_term {block name} {
     return NULL
   }
   return [sta::sta_to_db_pin [get_pins $name]]
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
 }
 
 # what each end under the margin misses, by corner
@@ -295,6 +300,10 @@ proc cell_count {block} {
 # The cells are placed, routed and extracted in passes, since an end's slack on the nets that a
 # pass has changed is known only once they are routed again.
 set cells_at_start [cell_count $block]
+set ready_terms {}
+foreach target $targets {
+  lappend ready_terms {*}[lindex $target 2]
+}
 set hold_added 0
 set head_terms [lmap head $heads {lindex $head 1}]
 set head_cells 0
@@ -325,16 +334,66 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     dict set before [$inst getName] [$inst getPlacementStatus]
   }
 
-  # out_ready delay chains, in the first pass
+  # out_ready delay chains, in the first pass; the rounds below add what the measure still asks
   if {!$chains_built} {
     foreach target $targets {
       lassign $target name net loads
       set load_pins [lmap load $loads {sta::db_to_sta_pin $load}]
       for {set index 0} {$index < $chain_length} {incr index} {
-        insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
-          -buffer_name ${name}_delay${index}_ -net_name ${name}_delay${index}_
+        set cell [insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
+          -buffer_name ${name}_delay${index}_ -net_name ${name}_delay${index}_]
+        lappend ready_terms {*}[[sta::sta_to_db_inst $cell] getITerms]
       }
     }
+
+    # scan_en delay at its pad
+    # In shift the tester drives scan_en at the core_clk pad edge, and the scan enable pins that it
+    # reaches early miss hold by a few hundredths of a nanosecond. Its setup is a whole shift
+    # period, so one delay at the pad, sized to the largest shortfall, serves every pin.
+    set scan_enable_needs [dict create]
+    dict for {term needs} $missing {
+      if {[[$term getMTerm] getName] eq "SCE"} {
+        dict for {corner need} $needs {
+          if {![dict exists $scan_enable_needs $corner] || [dict get $scan_enable_needs $corner] < $need} {
+            dict set scan_enable_needs $corner $need
+          }
+        }
+      }
+    }
+    set scan_enable_net NULL
+    foreach term [[[$block findBTerm scan_en] getNet] getITerms] {
+      set pad_output [[$term getInst] findITerm p2c]
+      if {$pad_output ne "NULL"} {
+        set scan_enable_net [$pad_output getNet]
+      }
+    }
+    if {$scan_enable_net eq "NULL"} {
+      utl::error FLW 978 "eco: no pad drives the core from scan_en"
+    }
+    set scan_enable_loads [lmap load [$scan_enable_net getITerms] {expr {[$load isInputSignal] ? [sta::db_to_sta_pin $load] : [continue]}}]
+    set scan_enable_cells 0
+    while {[dict size $scan_enable_needs] > 0 && [tcl::mathfunc::max {*}[dict values $scan_enable_needs]] > 0} {
+      set chosen [lindex $delay_cells end]
+      foreach cell $delay_cells {
+        set fits 0
+        dict for {corner need} $scan_enable_needs {
+          if {$need > 0 && [dict get $cell_delay $cell $corner] <= $need + 0.02} {
+            set fits 1
+          }
+        }
+        if {$fits} {
+          set chosen $cell
+          break
+        }
+      }
+      insert_buffer -buffer_cell $chosen -load_pins $scan_enable_loads -buffer_name eco_scan_en_ -net_name eco_scan_en_
+      dict for {corner need} $scan_enable_needs {
+        dict set scan_enable_needs $corner [expr {$need - [dict get $cell_delay $chosen $corner]}]
+      }
+      incr scan_enable_cells
+    }
+    incr hold_added $scan_enable_cells
+    utl::info FLW 977 "eco: $scan_enable_cells delay cells at the scan_en pad"
     set chains_built 1
   }
 
@@ -346,37 +405,105 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
       break
     }
 
-    # ends on one net share a cell
-    set groups [dict create]
+    # setup at the slow corner of the ends that have less than 1 ns of it
+    set setup_slack [dict create]
+    foreach mode {func shift} {
+      foreach {name slack} [ends_under ${mode}_slow 1.0 max] {
+        if {[string first / $name] >= 0} {
+          set term [sta::sta_to_db_pin [get_pins $name]]
+          if {![dict exists $setup_slack $term] || [dict get $setup_slack $term] > $slack} {
+            dict set setup_slack $term $slack
+          }
+        }
+      }
+    }
+
+    # what each pin to delay needs at each corner, and the setup it has at the slow corner
+    set items [dict create]
     dict for {term needs} $missing {
       if {$term in $held_back} {
         continue
       }
-      dict lappend groups [[$term getNet] getName] $term
+      set room 1e9
+      if {[dict exists $setup_slack $term]} {
+        set room [expr {[dict get $setup_slack $term] - $::env(ECO_SETUP_MARGIN)}]
+      }
+      dict set items $term [list $needs $room]
     }
-    if {[dict size $groups] == 0} {
+    if {[dict size $items] == 0} {
       break
     }
-    dict for {net terms} $groups {
-      set needs [dict create]
-      set setup_room 1e9
-      foreach term $terms {
-        dict for {corner need} [dict get $missing $term] {
-          if {![dict exists $needs $corner] || [dict get $needs $corner] > $need} {
+
+    # pins on one net share a cell, and a net whose loads all need delay hands it up to the
+    # buffer or inverter that drives it, so that one cell serves a whole fanout
+    set lifted 1
+    while {$lifted} {
+      set lifted 0
+      set groups [dict create]
+      dict for {term item} $items {
+        dict lappend groups [[$term getNet] getName] $term
+      }
+      dict for {name terms} $groups {
+        set net [[lindex $terms 0] getNet]
+        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        set driver [net_driver $net]
+        if {[llength $loads] != [llength $terms] || $driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set cell [lindex [get_lib_cells [[[$driver getInst] getMaster] getName]] 0]
+        if {!([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+          continue
+        }
+        set upper [[$driver getInst] findITerm A]
+        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} {
+          continue
+        }
+        set needs [dict create]
+        set room 1e9
+        foreach corner $::env(CORNERS) {
+          set need 1e9
+          foreach term $terms {
+            set term_needs [lindex [dict get $items $term] 0]
+            set need [expr {min($need, [dict exists $term_needs $corner] ? [dict get $term_needs $corner] : 0)}]
+          }
+          if {$need > 0} {
             dict set needs $corner $need
           }
         }
-        set pin [sta::db_to_sta_pin $term]
-        foreach mode {func shift} {
-          set setup_room [expr {min($setup_room, [pin_slack $pin ${mode}_slow max] - $::env(ECO_SETUP_MARGIN))}]
+        if {[dict size $needs] == 0} {
+          continue
         }
+        foreach term $terms {
+          set room [expr {min($room, [lindex [dict get $items $term] 1])}]
+          dict unset items $term
+        }
+        dict set items $upper [list $needs $room]
+        set lifted 1
       }
+    }
+
+    dict for {name terms} $groups {
+      set needs [dict create]
+      set setup_room 1e9
+      foreach corner $::env(CORNERS) {
+        set need 1e9
+        foreach term $terms {
+          set term_needs [lindex [dict get $items $term] 0]
+          set need [expr {min($need, [dict exists $term_needs $corner] ? [dict get $term_needs $corner] : 0)}]
+        }
+        dict set needs $corner $need
+      }
+      foreach term $terms {
+        set setup_room [expr {min($setup_room, [lindex [dict get $items $term] 1])}]
+      }
+
+      # the largest cell that does not overshoot the corner that needs most
       set chosen [lindex $delay_cells end]
       foreach cell $delay_cells {
-        set fits 1
+        set fits 0
         dict for {corner need} $needs {
-          if {[dict get $cell_delay $cell $corner] > $need + 0.02} {
-            set fits 0
+          if {$need > 0 && [dict get $cell_delay $cell $corner] <= $need + 0.02} {
+            set fits 1
           }
         }
         if {$fits} {
@@ -389,6 +516,16 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
         continue
       }
       set load_pins [lmap term $terms {sta::db_to_sta_pin $term}]
+      set ready 0
+      foreach term $terms {
+        if {$term in $ready_terms} {
+          set ready 1
+        }
+      }
+      if {$ready} {
+        insert_buffer -buffer_cell $chosen -load_pins $load_pins -buffer_name eco_ready_hold_ -net_name eco_ready_hold_
+        continue
+      }
       insert_buffer -buffer_cell $chosen -load_pins $load_pins -buffer_name eco_hold_ -net_name eco_hold_
       incr hold_added
       if {[llength [lsearch -all -inline -exact $head_terms [lindex $terms 0]]] > 0} {
@@ -482,7 +619,7 @@ foreach term $held_back {
   utl::warn FLW 972 "eco: [get_full_name $pin] keeps hold [format %.3f [pin_slack $pin shift_fast min]] ns (shift, fast), since delay would cost its setup"
 }
 set added [expr {[cell_count $block] - $cells_at_start}]
-utl::info FLW 963 "eco: $added cells added, [expr {$added - $hold_added}] in the out_ready chains and $hold_added for hold, $head_cells of them at the chain heads"
+utl::info FLW 963 "eco: $added cells added, [expr {$added - $hold_added}] in the out_ready chains and $hold_added for hold, $head_cells of them at the chain heads and $scan_enable_cells at the scan_en pad"
 
 read_extracted eco_after
 report_worst after

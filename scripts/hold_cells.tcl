@@ -122,9 +122,9 @@ proc drives_clock {inst} {
   return 0
 }
 
-# Non-inverting repeaters on data paths are hold cells when they carry the hold repair's name or are
-# delay cells, which only scripted delay chains add under other names. Inverters and other buffers
-# there come from setup and slew repair.
+# Non-inverting repeaters on data paths are hold cells when they carry a hold repair's name (the
+# flow's hold*, the ECO stage's eco_hold_*) or are delay cells, which only scripted delay chains
+# add under other names. Inverters and other buffers there come from setup and slew repair.
 proc added_group {inst} {
   set kind [inst_kind $inst]
   switch $kind {
@@ -137,7 +137,7 @@ proc added_group {inst} {
   }
   if {[drives_clock $inst]} {
     set group "clock tree"
-  } elseif {$kind in {buffer delay} && [string match hold* [plain_name [$inst getName]]]} {
+  } elseif {$kind in {buffer delay} && [regexp {^(hold|eco_hold_)} [plain_name [$inst getName]]]} {
     set group hold
   } elseif {$kind eq "delay"} {
     set group "delay chains"
