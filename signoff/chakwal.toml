@@ -122,6 +122,11 @@ from = ["u_core.u_reg_file.spi_read_data"]
 reason = "read data, held by the core and loaded only once the synchronized answer toggle matches the request"
 
 # scan
+[[allow]]
+what = "latch"
+names = ["scan_in_latch_*"]
+reason = "scan-in lockup latches: each is open while its chain head's clock is high and holds the scan input past the head's rising edge, so the head needs no hold delay; they feed only the heads' scan data pins, which scan_en = 0 deselects in operation"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
