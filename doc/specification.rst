@@ -532,8 +532,9 @@ is held under 0.2 ns.
 With the ``A_CLK`` slew and load held as above the table gives about 6.5 ns,
 so the budget is conservative. The macro's output pins allow 64 fF.
 
-The SRAM inputs need about 1 ns of hold delay each at the slow corner. These
-hold buffers are counted in the area and not in the cell estimate.
+The SRAM inputs hold longer than the registers that drive them take to
+change, so the banks are clocked ahead of those registers (see Bank clocks)
+and their inputs need no hold delay.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -951,15 +952,68 @@ workload power, which is 60% / 1.25 = 48% at the workload's power.
 Clock trunk
 ~~~~~~~~~~~
 
-The ``core_clk`` trunk runs from its north pad south along the west side of
-the bank column and feeds the taps from which the tree builder starts. Every
-net from the pad to the taps, that is the pad net and the nets of the trunk
-buffers, is routed with a non-default rule of twice the minimum width and
-twice the minimum spacing of its layer. That is 0.40 um wide and 0.42 um
-apart on Metal2 to Metal5, and 0.32 um wide and 0.36 um apart on Metal1. The
-tree below the taps uses default rules. The trunk keeps to the west region,
-because the widened straps and the trunk compete for the Metal5 tracks that
-the channels need.
+The ``core_clk`` trunk is the pad net and the chain of tree buffers below it
+down to the first net that branches: four nets in release 1.1, from the north
+pad to the inverter whose output feeds the first three branches. Every net of
+the trunk carries the whole tree's switching current and sits in series with
+every sink, so it is routed with a non-default rule of twice the minimum
+width and twice the minimum spacing of its layer. That is 0.40 um wide and
+0.42 um apart on Metal2 to Metal5, and 0.32 um wide and 0.36 um apart on
+Metal1. Below the first branch the tree uses default rules. The rule is
+assigned by the clock-tree hook after the tree is built, by walking down from
+the pad, and the clock trunk check judges every net on the rule together with
+every net of the same walk on the routed layout.
+
+Sign-off checks the spacing of a net with a non-default rule against the
+technology LEF's spacing, not against the rule's. The doubled spacing of the
+trunk therefore rests on the router, which honours the rule, and on the
+project's clock trunk check alone.
+
+Bank clocks
+~~~~~~~~~~~
+
+A bank holds its inputs longer than a register's clock-to-output. At the
+fast corner its hold time is 0.34 ns behind a sharp clock edge, against
+0.14 ns of clock-to-output of the registers that drive it, and at the slow
+corner 0.77 ns against 0.39 ns. With the bank and its registers clocked in
+step, every bank input misses hold by about 0.24 ns (fast) and 0.55 ns (slow)
+and needs delay: release 1.0 padded them with strings of up to eight cells.
+
+Instead each bank's clock pins (``A_CLK`` and ``A_BIST_CLK``) hang on a
+buffer of their own, fed from a higher level of the ``core_clk`` tree, so the
+bank is clocked ahead of its registers. The clock-tree hook measures the hold
+at the bank's inputs at both corners on the placement estimates, walks up the
+tree from the bank's leaf over nets of the same sense, and takes the first
+level that leaves every input ``BANK_HOLD_TARGET`` (0.15 ns) of hold at both
+corners. The lead this takes is the shortfall plus the target: about
+0.39 ns at the fast corner and 0.70 ns at the slow one, before the wire. The
+hook logs the lead it measured for each bank. The buffer (``sg13g2_buf_8``)
+sits in the channel beside the bank's clock pins, outside the keep-out, because
+the bank's hold time grows with the slew at its clock pin: behind 600 um of
+wire it was 0.89 ns at the fast corner instead of 0.34 ns.
+
+.. list-table:: Bank clock lead, release 1.1 (clock-tree hook, placement estimates)
+   :header-rows: 1
+
+   * - corner
+     - lead
+     - worst input hold
+     - worst input setup
+     - worst read-data setup
+   * - fast
+     - 0.27 to 0.41 ns
+     - +0.16 ns
+     - +5.27 ns
+     - +6.07 ns
+   * - slow
+     - 0.71 to 1.01 ns
+     - +0.32 ns
+     - +1.83 ns
+     - +1.97 ns
+
+The read data then leave the bank earlier by the same lead, which their
+capture registers gain at the slow corner. The bank inputs give up as much
+setup, of which they keep more than 1.8 ns.
 
 Verification
 ------------

@@ -134,6 +134,20 @@ reason = "the scan flops, chains and scan_en tree are added in the floorplan and
 
 [[crossing]]
 scheme = "other"
+from = ["sym_data"]
+to = ["scan_in_latch_*"]
+modes = ["func"]
+reason = "scan-in latches: in operation scan_en = 0 deselects the scan data pins of the chain heads, which are all that the latches drive, so what they take from the symbol inputs reaches no register"
+
+[[crossing]]
+scheme = "other"
+from = ["sym_data"]
+to = ["scan_in_latch_*"]
+modes = ["shift"]
+reason = "in test mode the tester drives all three clock pads in phase at 25 MHz and changes the scan inputs inside the shift mode's input window after the rising edge; each latch is open while its head's clock is high and holds the bit past the head's edge, and the shift mode times both steps"
+
+[[crossing]]
+scheme = "other"
 from = ["u_core.u_rx_capture.*", "u_core.u_spi.*"]
 to = ["out_data"]
 modes = ["shift"]
