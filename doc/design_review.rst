@@ -6,7 +6,8 @@ Chakwal-FSD requirements and the plan, and who worked concrete cases through
 it and reported only faults they could show. A second review of the corrected
 plan found cases R2-1 to R2-6, whose fixes are made in the RTL. Row CG-1
 records the hazard of the clock gates added after release 1.0 and how it is
-closed.
+closed, and rows H-1 to H-3 the clocking and scan changes of release 1.1
+that removed the causes of its hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +224,47 @@ closed.
        Four-state reset simulation on the RTL and the synthesized netlist.
        Equivalence of the synthesized netlist with the RTL from reset.
        Sign-off timing, removal, mode func, slow and fast corner.
+   * - H-1
+     - moderate
+     - With each bank clocked in step with the registers that drive it, every
+       bank input misses hold by about 0.24 ns at the fast corner and
+       0.55 ns at the slow one, because the bank holds its inputs 0.34 ns and
+       0.77 ns past its clock edge. Release 1.0 padded them with strings of
+       up to eight cells. An earlier bank clock takes the same time from the
+       setup of the bank inputs.
+     - Each bank is clocked from its own buffer on a higher level of the
+       tree, chosen by measured hold at both corners with a 0.15 ns target.
+       The bank inputs keep at least 1.8 ns of setup at the slow corner, and
+       the read data gain the lead. The buffer sits beside the clock pins,
+       since the bank's hold time grows with the slew of its clock.
+     - Clock-tree log of the lead and slacks of each bank. Sign-off setup
+       and hold, both modes, slow and fast corner.
+   * - H-2
+     - moderate
+     - A scan input changes up to 10 ns after the rising shift edge, and a
+       rising-edge chain head on ``core_clk`` sits 1.0 to 2.3 ns down the
+       tree, so it misses hold by up to 0.8 ns. A delay chain of seven cells
+       at each head left 0.04 ns of hold and 0.05 ns of the functional bound
+       at sign-off, because the slow corner's delay grows faster than the
+       fast corner's need. A scan-in latch borrows time in shift, and a
+       tester that changes a scan input late in the period loses a shift on
+       the latched chains.
+     - A latch, open while the head's clock is high, between each such scan
+       input and its head. The shift window is stated in the integration
+       notes, the shift simulation changes the scan inputs 5 ns after the
+       edge, and the chain description gives each head's edge. The
+       ``sym_clk`` and falling-edge ``spi_sck`` heads take their inputs
+       directly.
+     - Scan shift simulation of all 16 chains on the final netlist. Sign-off
+       shift timing, crossings entries and allowed latches.
+   * - H-3
+     - minor
+     - Scan steps between flops behind different clock gates meet clocks a
+       gate delay apart: on the gated netlist, 1,224 endpoints were under
+       the ECO's hold margin with chains stitched by place alone. Decap cells
+       placed after routing can break the Metal1 spacing of pin access.
+     - Chains stay on one clock net until its flops are used up (901
+       endpoints). Decap cells are placed before detailed routing, and the
+       ECO stage puts back only those whose place no new cell or diode took.
+     - ECO log. Sign-off DRC and routing checks, the kit's extra rules and
+       the strict antenna deck on the release layout.

@@ -648,6 +648,35 @@ each output pad. No chain ends on the first stage of a synchronizer, to
 keep the wire to the output pad off a node that must settle within one
 cycle.
 
+Each chain is stitched by place from its scan input, and it stays on one
+clock net, the net of one clock gate or the root's, until that net's flops
+are used up. Flops behind one gate share a branch of the tree, while a step
+between branches can meet a clock one gate delay later and then needs hold
+delay. Falling-edge flops lead a chain, so that no bit is lost at an edge
+change.
+
+The tester changes each scan input inside the shift mode's input window,
+0 to 10 ns after the rising edge of the shift clock, while the heads of the
+``core_clk`` chains sit 1.0 ns (fast) to 2.3 ns (slow) down the tree. A
+rising-edge head on ``core_clk`` therefore takes its input through a scan-in
+latch (``scan_in_latch_N``, ``sg13g2_dlhq_1``) placed beside it and clocked
+from the head's own clock net. The latch is open while the clock is high, so
+it passes the new bit after the head's edge and holds it through the low
+phase, and the head takes it at the next edge. The head needs no hold delay,
+and the one-period bound on the scan input in ``func`` ends at the latch,
+with about 3 ns of setup to spare. In ``shift`` the scan input reaches the
+latch while it is open, so the timer shows the latch input with zero slack and
+checks the time it borrows on the latch-to-head step. The ``sym_clk`` head,
+0.5 ns down its tree, and the falling-edge head of the ``spi_sck`` chain,
+which samples half a period later, take their inputs directly. A scan input
+that changes later than the window, for example just before the next rising
+edge, is taken one shift later by the latched chains.
+
+``scan_en`` reaches the scan enable pins through a buffer tree from its pad,
+and the tester changes it at the rising edge. One delay cell at the pad,
+sized to the largest hold shortfall of those pins, serves all of them, since
+their setup is a whole shift period.
+
 Clock mux
 ~~~~~~~~~
 

@@ -80,6 +80,23 @@ proc microns {value} {
   return [format %.3f [ord::dbu_to_microns $value]]
 }
 
+proc within_pin_cell {point last boxes} {
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    set inside 1
+    foreach corner [list $point $last] {
+      lassign $corner x y
+      if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set failures 0
 puts [format "%-5s %-28s %-14s %-9s %5s %10s %10s %12s  %s" level net rule layer wires width_um rule_width rule_spacing verdict]
 foreach entry $trunk {
@@ -93,10 +110,18 @@ foreach entry $trunk {
     continue
   }
 
-  # widths of the routed segments by layer; a short piece without the rule next to a pin is
-  # the router's taper for pin access and is counted apart
+  # widths of the routed segments by layer; a piece without the rule that is short, or that lies
+  # within the outline of a cell whose pin the net reaches, is the router's taper for pin access
+  # and is counted apart
   set widths [dict create]
   set tapers 0
+  set longest_taper 0
+  set pin_boxes {}
+  foreach term [$net getITerms] {
+    set box [[$term getInst] getBBox]
+    lappend pin_boxes [list [expr {[$box xMin] - $taper_length}] [expr {[$box yMin] - $taper_length}] \
+      [expr {[$box xMax] + $taper_length}] [expr {[$box yMax] + $taper_length}]]
+  }
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set layer NULL
@@ -113,8 +138,9 @@ foreach entry $trunk {
       set point [$decoder getPoint]
       if {[llength $last]} {
         set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-        if {$path_rule eq "NULL" && $length <= $taper_length} {
+        if {$path_rule eq "NULL" && ($length <= $taper_length || [within_pin_cell $point $last $pin_boxes])} {
           incr tapers
+          set longest_taper [expr {max($longest_taper, $length)}]
         } elseif {$length > 0} {
           dict lappend widths [$layer getName] [expr {$path_rule eq "NULL" ? [$layer getWidth] : [$path_rule getWidth]}]
         }
@@ -166,7 +192,7 @@ foreach entry $trunk {
     puts [format "%-5s %-28s %-14s %-9s %5s %10s %10s %12s  %s" $level $name $rule_name - 0 - - - "FAIL no routed segment"]
     incr failures
   }
-  puts [format "%-5s %-28s %d pin tapers up to %s um left at the default width" $level $name $tapers [microns $taper_length]]
+  puts [format "%-5s %-28s %d pin tapers left at the default width, the longest %s um" $level $name $tapers [microns $longest_taper]]
 }
 
 set summary "[llength $trunk] nets from the $port_name pad down to its first branching net"
