@@ -13,7 +13,9 @@ on one database.
 What is seen at the pads and registers is defined in the Chakwal-FSD
 interface, and this document does not repeat it. The RTL is frozen at
 commit ``d60e4df``; a later RTL change needs a reason from a report, a review
-finding or a failing test.
+finding or a failing test. Release 1.1 changed it once, to gate the clocks of
+registers that release 1.0's power report showed clocked while idle (see
+Clock gates).
 Figures marked as planned come from estimates and are replaced by measured
 figures from the runs.
 
@@ -1044,6 +1046,45 @@ The read data then leave the bank earlier by the same lead, which their
 capture registers gain at the slow corner. The bank inputs give up as much
 setup, of which they keep more than 1.8 ns.
 
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired once, in the ECO stage on the routed layout, in both modes
+at both corners. The repairs behind the clock tree and after global route
+keep to setup, since their estimates put about 0.2 ns more delay on the
+short paths into the banks than extraction does. The ECO extracts the layout
+as sign-off does, with the technology LEF's via resistance and a file for
+each corner whose capacitance is scaled by 0.88 (fast) and 1.12 (slow), and
+leaves the nets between ports and pads at their pin capacitance. Every end
+under the hold margin gets one delay cell sized to its shortfall
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``, or ``sg13g2_buf_1`` for a few
+hundredths of a nanosecond), shared by all the ends of its net that miss
+too; a net whose loads all miss hands its cell up to the buffer that drives
+it. No cell is placed where it would take an end's setup at the slow corner
+below 0.1 ns. The cells are placed, routed and extracted again in passes
+until no end is left under the margin.
+
+The margin is 0.13 ns: the 0.10 ns target at sign-off and 0.03 ns for the
+difference between the two extractions. On the release layout the flow's
+hold slack at the fast corner exceeds sign-off's by at most 0.017 ns on the
+ends within 0.3 ns of slack, and by 0.008 ns for 99% of all ends.
+
+``out_ready`` keeps a chain of four ``sg13g2_dlygate4sd3_1`` ahead of its
+capture register, on which the repair adds what the measure asks, and
+``scan_en`` one delay cell at its pad (see Test structure).
+
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+The gaps in the core rows are filled with ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` ahead of the plain fillers, before detailed routing, so
+that the router keeps pin access clear of their Metal1. The rows end at the
+banks' keep-outs, and the ECO stage puts a decap cell back only where no new
+cell took its place. The release layout holds 108,114 decap cells: 3.74 nF
+between ``VDD`` and ``VSS`` at the typical corner (3.56 nF at the slow one),
+with 83 uW of leakage at the typical corner and 21 uW at the slow one, from
+the kit's netlists and Liberty (``make decap-figures``).
+
 Verification
 ------------
 
@@ -1108,8 +1149,10 @@ Targets
      - ``core_clk`` at 115 MHz, slow corner 1.08 V 125 C, hold also at the
        fast corner
      - sign-off timing, modes ``func`` and ``shift``
-     - worst setup +0.089 ns (a scan input), ``core_clk`` register paths
-       +1.177 ns, worst hold +0.118 ns (release 1.0 run)
+     - functional mode: worst setup +0.185 ns (``out_ready``),
+       ``core_clk`` register paths +1.386 ns, scan inputs +2.53 ns; worst
+       hold +0.123 ns (release 1.1 run). In ``shift`` the scan-in latches
+       borrow time and read zero slack at their inputs
    * - port budgets
      - as in Port budgets
      - sign-off timing
@@ -1133,22 +1176,23 @@ Targets
    * - utilization
      - 52% at RTL freeze
      - floorplan check in CI
-     - 52.5% placed, 54.7% routed (release 1.0 run)
+     - 52.4% placed, 54.0% routed (release 1.1 run)
    * - IR drop
      - 2% per rail at 1.25 times the peak workload, so 1.6% at the
        workload's power
      - sign-off power grid and IR drop
-     - 0.31% (VDD), 0.31% (VSS) (release 1.0 run)
+     - 0.30% (VDD), 0.28% (VSS) (release 1.1 run)
    * - current density
      - 60% of the LEF limit at 1.25 times the peak workload, pad
        connections included, so 48% at the workload's power
      - current-density check
-     - worst 19.5% of the LEF limit (Metal1 rail of VSS); pad connections
-       at most 1.9% at 1.25 times (release 1.0 run)
+     - worst 21.2% of the LEF limit (Metal1 rail of VDD); pad connections
+       at most 1.6% at 1.25 times (release 1.1 run)
    * - clock trunk
-     - double width and spacing from pad to taps
+     - double width and spacing from the pad through the first buffer levels
      - clock trunk check
-     - pad net and first buffer level on the rule, pin tapers aside
+     - the four nets from the pad to the first branching net on the rule,
+       pin tapers aside (release 1.1 run)
    * - routing layers
      - signals Metal1 to Metal5, supply on Metal5, TopMetal1 and TopMetal2
      - floorplan check in CI
@@ -1160,7 +1204,8 @@ Targets
    * - cells
      - about 20,500 planned, corrected from 31,000 at the first synthesis
      - first synthesis
-     - 20,727 logic cells at ten buffers
+     - 19,652 logic cells at ten buffers (release 1.1, with 115 more clock
+       gates than at RTL freeze)
 
 References
 ----------
