@@ -126,3 +126,30 @@ record of each run is in the file named in the first column.
      - 0
      - 0
      - 614,497
+   * - ``hold_at_cause``, trials
+     - working tree after ``c6b2bd3``, RTL of release 1.0
+     - routed and sign-off timing alone: chain-head delay chains, ECO margins of 0.11 and 0.14 ns
+     - +0.051 to +0.81 (func, slow)
+     - 0
+     - +0.043 to +0.112 (fast)
+     - 0
+     - 0 (router)
+     -
+   * - ``gating_0`` to ``gating_8``
+     - ``48fe24c`` flow with the RTL of each gating commit
+     - routed, sign-off power alone
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - ``hold_at_cause``, working tree
+     - ``302cc78``, gated RTL, release 1.1 flow
+     - whole sign-off, 28 checks pass; crossings (scan-in latches unlisted) and record fail; clock trunk check fails on a 2.3 um pin taper
+     - +0.185 (func, ``out_ready``); 0 in shift (scan-in latches borrow)
+     - 0
+     - +0.123 (func, fast)
+     - 0
+     - 0
+     - 586,233
