@@ -251,7 +251,7 @@ lands on the inner ``VSS`` ring through TopVia2 arrays. Each strap is drawn
 as three fingers of about 20 um, 3 um apart, because a top metal wider than
 30 um needs slits.
 
-.. list-table:: Supply results (``release_1_0``)
+.. list-table:: Supply results (``release_1_1``)
    :header-rows: 1
 
    * - figure
@@ -259,22 +259,26 @@ as three fingers of about 20 um, 3 um apart, because a top metal wider than
      - measured
    * - static IR drop, ``VDD``
      - 1.6% at the workload's power
-     - 0.31% (3.32 mV)
+     - 0.30% (3.22 mV)
    * - static IR drop, ``VSS``
      - 1.6% at the workload's power
-     - 0.31% (3.38 mV)
+     - 0.28% (3.03 mV)
    * - current density, worst segment
      - 48% of the LEF limit at the workload's power
-     - 19.5% (Metal1 rail of ``VSS``)
+     - 21.2% (Metal1 rail of ``VDD``)
    * - current density, worst via
      - 48% of the LEF limit at the workload's power
-     - 7.5% (Via1 of ``VSS``)
+     - 6.6% (Via1 of ``VSS``)
    * - current density, worst pad connection
      - 60% of the LEF limit at 1.25 times the workload's power
-     - 1.9% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
+     - 1.6% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
    * - power at the workload
      - none
-     - 60.27 mW, of which 38.41 mW in the pads
+     - 56.17 mW, of which 38.41 mW in the pads and 17.75 mW in the core
+   * - decoupling capacitance between ``VDD`` and ``VSS``
+     - none
+     - 3.74 nF at the typical corner (108,114 decap cells), 83 uW of leakage
+       that the power figure leaves out
 
 The specification derives the limits at the workload's power from the
 requirement at 1.25 times it. ``IOVDD`` and ``IOVSS`` feed no logic and are
@@ -323,6 +327,17 @@ nets are derated by 5% early and late. The register paths between
 ``core_clk`` and the two asynchronous clocks are bounded to one core period
 without clock latency and have no hold check.
 
+The ``core_clk`` trunk, the pad net and the tree buffers below it down to
+the first net that branches (four nets), is routed at twice the width and
+twice the spacing of each layer. Sign-off checks the spacing of such a net
+against the technology LEF's rule, not against the doubled one, so the
+doubled spacing rests on the router and on the project's clock trunk check
+(``make check-clock-trunk``) alone. Each bank is clocked from its own
+buffer on a higher level of the tree, 0.27 to 0.41 ns (fast) and 0.71 to
+1.01 ns (slow) ahead of the registers that drive it, so that its inputs meet
+hold without delay cells; a model of the chip that takes the bank clocks in
+step with the registers misses hold at the bank inputs.
+
 ``core_clk`` must run whenever the chip is out of reset, because the SPI
 handshake, the counters and BIST all run on it. ``sym_clk`` may stop at any
 time, and a frame cut by its stop is completed with fill after the idle
@@ -333,7 +348,7 @@ Port budgets
 
 The budgets are the constraints of the functional mode. Setup slack is the
 worst at the slow corner and hold slack the worst at the fast corner, from
-the release run ``release_1_0``.
+the release run ``release_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -346,43 +361,43 @@ the release run ``release_1_0``.
    * - ``sym_data[23:0]``, ``sym_valid``
      - ``sym_clk`` rising
      - input 4.5 / 0
-     - +2.580 (``sym_data[2]``)
-     - +0.332 (``sym_valid``)
-   * - ``sym_data[15:0]`` into the scan data pins of the chain heads
+     - +3.431 (``sym_data[14]``)
+     - +0.130 (``sym_data[1]``)
+   * - ``sym_data[15:0]`` into the scan-in latches and the ``spi_sck`` chain head
      - none, 8.695 ns from the pad
      - 
-     - +0.089 (``sym_data[13]``)
+     - +2.530 (``sym_data[0]``)
      - not checked in this mode
    * - ``out_ready[3:0]``
      - ``out_clk`` rising
      - input 8.0 / 0
-     - +0.842 (``out_ready[3]``)
-     - +2.831 (``out_ready[1]``)
+     - +0.185 (``out_ready[3]``)
+     - +3.070 (``out_ready[0]``)
    * - ``out_data[15:0]``, ``out_valid``, ``out_sof``, ``out_err``,
        ``out_stream[1:0]``
      - ``out_clk`` rising
      - output 7.0 / 0
-     - +6.832 (``out_data[12]``)
-     - +0.290 (``out_data[0]``)
+     - +7.462 (``out_stream[1]``)
+     - +0.126 (``out_data[12]``)
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - input 40 / 0
-     - +56.473
-     - +0.501
+     - +57.852
+     - +0.131
    * - ``spi_cs_n``
      - ``spi_sck`` rising, recovery and removal
      - input 40 / 0
-     - +5.190
-     - +0.702
+     - +4.854
+     - +0.941
    * - ``spi_miso``
      - ``spi_sck``, launched on the falling edge
      - output 40 / 0
-     - +2.962
-     - +52.226
+     - +2.900
+     - +52.262
    * - ``rst_n``
      - none, 8.695 ns to each reset input
      - 
-     - +3.364 (recovery of the SPI registers)
+     - +3.845 (recovery of the SPI registers)
      - not checked
    * - ``test_mode``, ``scan_en``
      - held low
@@ -392,20 +407,24 @@ the release run ``release_1_0``.
 
 The scan inputs share ``sym_data[15:0]``. Outside test mode ``scan_en``
 deselects the scan data pins, and these paths are held to one core period
-only so that they are bounded. Their +0.089 ns is the worst setup slack of
-the chip and is not a functional path. In the same run the worst
-``core_clk`` register path has +1.177 ns of setup (bank 4 read data into its
-capture register) and the worst functional hold is +0.151 ns, on a
-``core_clk`` register path at the fast corner.
+only so that they are bounded; 14 of them end at a scan-in latch (see Scan
+chains). The worst setup slack of the functional mode, +0.185 ns, is on
+``out_ready[3]``, whose capture register also needs five delay cells for
+hold in scan shift. In the same run the worst ``core_clk`` register path
+has +1.386 ns of setup (bank 6's BIST compare) and the worst functional hold
+is +0.123 ns, a ``core_clk`` register into a ``core_clk_div2`` register at
+the fast corner.
 
-In scan shift (same run) every port has 10 ns each way against the pad clock of its
-interface (``sym_clk`` for the west inputs, ``core_clk`` for ``out_ready``,
-``scan_en`` and the east outputs, ``spi_sck`` for the SPI pins), and
-``test_mode`` is held high. The worst setup slack there is +2.601 ns
-(``scan_en`` into the ``spi_sck`` chain, slow) and the worst hold slack
-+0.118 ns (``sym_data[12]`` into the head of chain 12, fast). The
-``out_ready`` hold of +0.135 ns at the fast corner holds only for the
-tester's minimum input delay of 0 ns.
+In scan shift (same run) every port has 10 ns each way against the pad clock
+of its interface (``sym_clk`` for the west inputs, ``core_clk`` for
+``out_ready``, ``scan_en`` and the east outputs, ``spi_sck`` for the SPI
+pins), and ``test_mode`` is held high. The scan inputs reach the scan-in
+latches while they are open, so the timer shows those latch inputs with
+zero setup slack and checks the time that they borrow on the step to the
+chain head. Apart from them the worst setup slack is +1.512 ns (``scan_en``
+into the ``spi_sck`` chain, slow) and the worst hold slack +0.127 ns (bank 5
+address, fast). ``out_ready`` keeps +0.278 ns of hold and ``scan_en`` +0.393 ns
+for the tester's minimum input delay of 0 ns.
 
 Scan chains
 -----------
@@ -414,9 +433,18 @@ Chain k shifts in on ``sym_data[k]`` and out on ``out_data[k]``, through the
 ``test_mode`` mux ahead of each output pad. Each chain stays in one clock
 domain. The chains are written by the flow to
 ``build/flow/results/ihp-sg13g2/chakwal/base/scan_chains.txt`` with their
-first and last flops.
+first and last flops and the edge of their head.
 
-.. list-table:: Chains of the release layout (``scan_chains.txt``, checked by the scan shift run of ``release_1_0``)
+The 14 ``core_clk`` chains take their scan input through a scan-in latch
+(``scan_in_latch_k``) beside the head, open while the head's clock is high.
+A bit that the tester drives within the input window, 0 to 10 ns after a
+rising edge, passes the latch in the high phase and enters the head at the
+next rising edge, as it would at a flop. A bit driven later in the period,
+when the latch is closed, enters one shift later on these chains than on
+the ``sym_clk`` and ``spi_sck`` chains, so the tester must keep to the
+window.
+
+.. list-table:: Chains of the release layout (``scan_chains.txt``, checked by the scan shift run of ``release_1_1``)
    :header-rows: 1
 
    * - chain
@@ -527,7 +555,7 @@ Test mode
 Capture runs at the shift clock, so scan covers static faults only. The clock
 gates are open while ``scan_en`` is high and use their functional enable in
 capture. No pattern set is delivered. The scan shift simulation proves only
-that every chain shifts (``release_1_0``, 16 chains, 540 output bits as
+that every chain shifts (``release_1_1``, 16 chains, 541 output bits as
 shifted in).
 
 Memory BIST
@@ -548,7 +576,7 @@ started over SPI. Addresses are those of the Chakwal-FSD interface.
 5. The banks' contents are lost and every slot is free. Write ``CONTROL`` = 0
    to release the resets, after configuring if needed.
 
-In final-netlist simulation (``release_1_0``) every bank passes with good
+In final-netlist simulation (``release_1_1``) every bank passes with good
 memories, ``bist_pass`` is 1 and ``BIST_RESULT`` is 0. With a stuck bit in
 bank 3, bank 3 alone fails and ``BIST_RESULT`` reads ``00000008``.
 
@@ -578,9 +606,9 @@ in traffic as well, with the outcome that the interface gives.
 Runs behind the figures
 -----------------------
 
-Every figure above comes from the release run, ``release_1_0``: ``make
+Every figure above comes from the release run, ``release_1_1``: ``make
 signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release commit,
 which builds the layout, runs sign-off with the release bars and then the
-own checks (``runs/release_1_0.rst``). Its short excerpts are in
+own checks (``runs/release_1_1.rst``). Its short excerpts are in
 ``runs/handoff``, written by ``make handoff-excerpts``. Pad and bond pad
 positions, pins and the grid are read from its ``build/chakwal/final.def``.
