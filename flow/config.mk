@@ -55,11 +55,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/legalize.tcl
 
-# clock tree and hold
-# The Liberty fanout limit of 8 binds the leaves of the tree, and hold into the banks needs margin.
-# CTS_ARGS replaces the cluster size, so it is repeated there. The tree builder buffers long clock
-# wires from the pads by itself, and a buffer distance only made the core_clk tree deeper (36 levels
-# against 17, 3.1 ns of latency against 2.2).
+# clock tree
+# The Liberty fanout limit of 8 binds the leaves of the tree. CTS_ARGS replaces the cluster size, so
+# it is repeated there. The tree builder buffers long clock wires from the pads by itself, and a
+# buffer distance only made the core_clk tree deeper (36 levels against 17, 3.1 ns of latency
+# against 2.2). Hold is repaired in the ECO stage alone; the setup repair of the floorplan stage
+# still reads HOLD_SLACK_MARGIN for the ends that it touches.
 export HOLD_SLACK_MARGIN = 0.1
 export BANK_HOLD_TARGET = 0.15
 export CTS_CLUSTER_SIZE = 8

@@ -149,9 +149,9 @@ proc net_terminals {block} {
 }
 
 # In shift the tester may drive out_ready at the core_clk pad edge, while ready_q sits
-# 2.3 ns down the core_clk tree. Four of the longest delay gates add about 2.2 ns of
-# hold delay at the slow corner and 0.9 ns at the fast one, and take 2.6 ns of the
-# 3.4 ns of functional setup on the same paths.
+# about 2.5 ns down the core_clk tree. Four of the longest delay gates add about 2.5 ns
+# of hold delay at the slow corner and 1 ns at the fast one; the repair below adds what
+# the measure still asks, out of the functional setup of the same paths.
 set delay_cell sg13g2_dlygate4sd3_1
 set chain_length 4
 
@@ -211,8 +211,7 @@ if {[llength $heads] == 0} {
 # Each end under the margin gets one delay cell sized to what it still misses, placed ahead of all
 # the ends on its net that miss too, and the round repeats until no end is left. A cell that would
 # take an end's setup below the setup margin at the slow corner is not placed, and the end is
-# reported. The chain heads' scan inputs need the longest chains: the tester launches them at the
-# pad clock's edge, and the heads sit about 1 ns (fast) to 2.3 ns (slow) down the core_clk tree.
+# reported.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set cell_delay [dict create \
   sg13g2_dlygate4sd3_1 {fast 0.24 slow 0.58} sg13g2_dlygate4sd2_1 {fast 0.13 slow 0.30} \
