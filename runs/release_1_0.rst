@@ -5,7 +5,10 @@ The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
 of commit ``db77c81``, with ``build/`` empty. It rebuilt the chip from the RTL
 to the sealed and filled GDS, ran ``signoff run signoff/chakwal.toml
 --release`` on it, and then the project's own checks. It took 36 minutes 26
-seconds on 15 cores, of which about 13 for the flow and the fill.
+seconds on 15 cores, of which about 13 for the flow and the fill. The time
+varies with the machine and its load: the same command in a clean clone of
+``c6b2bd3``, whose build inputs are those of ``db77c81``, took 56 minutes
+40 seconds on 15 cores and gave the same verdict and figures.
 
 Verdict
 -------
