@@ -94,3 +94,21 @@ allowed:
 A first run on the layout of ``a6e3aa6`` had also found no marker, and a
 third, on the release layout of ``db77c81`` (GDS sha256 ``b35d50b3855e``),
 found none either.
+
+Release 1.1
+-----------
+
+The release 1.1 layout fills the core's gaps with decap cells ahead of the
+plain fillers (``runs/decap_fill.rst``), and the ECO stage adds and moves
+fewer cells. Both decks ran again on a copy of the hand-off layout built in
+the working tree at the release's build inputs (DEF sha256
+``16244fd0f74b``, GDS ``1d85d24f1f58``), side by side with a whole sign-off
+run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2376 s          (make extra-rules)
+   markers: PASS, 0 in 31 rules of build/decks/chakwal.lyrdb   (make strict-antenna, about 41 minutes)
+
+The extra rules took 40 minutes here against 95 before, with the same deck;
+the time follows the machine's load.
