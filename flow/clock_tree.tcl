@@ -96,12 +96,12 @@ foreach net $trunk {
 utl::info FLW 931 "clock tree: [llength $trunk] core_clk trunk nets on CLOCK_TRUNK"
 
 # bank clocks ahead of the registers that launch into them
-# A bank holds its inputs 0.34 ns past its clock at the fast corner, against 0.14 ns of clock-to-output
-# of the registers that drive it, so with the two clocks in step every bank input needs hold delay.
-# Each bank's clock pins are moved to a buffer of their own, fed from the tree level whose arrival
-# leaves the bank inputs BANK_HOLD_TARGET of hold slack at the fast corner. The read data then
-# launches earlier too, which its capture registers gain at the slow corner; the bank inputs give
-# up as much setup, of which they have several nanoseconds.
+# A bank holds its inputs 0.34 ns (fast) and 0.77 ns (slow) past its clock, against 0.14 ns and
+# 0.39 ns of clock-to-output of the registers that drive it, so with the two clocks in step every
+# bank input needs hold delay. Each bank's clock pins are moved to a buffer of their own, fed from
+# the latest tree level that leaves the bank inputs BANK_HOLD_TARGET of hold slack at both corners.
+# The read data then launch earlier too, which their capture registers gain at the slow corner; the
+# bank inputs give up as much setup, of which they keep more than 1.8 ns.
 estimate_parasitics -placement
 set bank_clock_cell sg13g2_buf_8
 set buffer_delay [dict create fast 0.06 slow 0.13]
