@@ -153,3 +153,30 @@ record of each run is in the file named in the first column.
      - 0
      - 0
      - 586,233
+   * - ``hold_at_cause``, record run
+     - ``e26b4be``, the release 1.1 build inputs
+     - whole sign-off with ``--record``, ``SIGNOFF PASS``, 29 checks pass, own checks pass, figures recorded
+     - +0.185 (func, ``out_ready``); 0 in shift (scan-in latches borrow)
+     - 0
+     - +0.123 (func, fast)
+     - 0
+     - 0
+     - 586,233
+   * - ``extra_decks``, release 1.1
+     - ``e26b4be`` layout (DEF ``16244fd0f74b``)
+     - the kit's extra DRC rules and the strict antenna deck on a copy of the hand-off layout
+     -
+     -
+     -
+     -
+     - 0; strict antenna 0
+     -
+   * - ``release_1_1``
+     - ``a36b68f``, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``, ``SIGNOFF PASS``, 30 checks pass, own checks pass
+     - +0.185 (func, ``out_ready``); 0 in shift (scan-in latches borrow)
+     - 0
+     - +0.123 (func, fast)
+     - 0
+     - 0
+     - 586,233

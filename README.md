@@ -11,35 +11,38 @@ configuration, the channel map and the counters, and starts memory BIST.
 
 ![routed layout](doc/layout.png)
 
-This is release 1.0, commit `db77c81`. The die is 2,208 x 3,320 um with
+This is release 1.1, commit `a36b68f`. Release 1.0 is commit
+`db77c81` and rebuilds from it as before. The die is 2,208 x 3,320 um with
 seal ring and fill, 60 signal pads and ten supply pairs.
 
 ## Targets and results
 
-Every figure comes from the release run, `release_1_0`: `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of the release commit, which
-rebuilt the chip from the RTL, gave **SIGNOFF PASS** with the release bars
-(30 checks passed, the record against `runs/signoff.csv` included, nothing
-open) and passed the project's own checks (`runs/release_1_0.rst`). Short
-excerpts of its reports are in `runs/handoff/`.
+Every figure of release 1.1 comes from its release run, `release_1_1`:
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release
+commit, which rebuilt the chip from the RTL, gave **SIGNOFF PASS** with the
+release bars and passed the project's own checks (`runs/release_1_1.rst`).
+The release 1.0 figures are from its own release run (`runs/release_1_0.rst`).
+Short excerpts of the 1.1 reports are in `runs/handoff/`.
 
-| target | specification | measured |
-|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | worst setup +0.089 ns, on a scan input held to one core period; `core_clk` register paths +1.177 ns |
-| hold | at slow and fast, both modes | worst +0.118 ns (shift, fast, a scan input); functional +0.151 ns |
-| port budgets | as in the specification, both modes | met; the slack of each port group is in the integration notes |
-| throughput, full-rate random payload | at least 800 Mbps | 800.0 Mbps (bench `+test=workload`) |
-| tag latency, idle ready stream | at most 22 core cycles at the pads | 17.15 cycles in the bench, 18.40 with the east pad delay (`make check-latency`) |
-| static IR drop | 2% per rail at 1.25 times the peak workload, so 1.6% at the workload's power | 0.31% (VDD), 0.31% (VSS) |
-| supply current density | 60% of the technology LEF limit at 1.25 times the peak workload, on every segment and via, pad connections included, so 48% at the workload's power | worst 19.5% (Metal1 rail of VSS); pad connections at most 1.9% against 60% at 1.25 times, on all ten core pads (`make check-current-density`) |
-| clock trunk | double width and spacing from the pad through the first buffer levels | pad net and first level on the rule (`make check-clock-trunk`) |
-| memory BIST | a March test passes on every macro in final-netlist simulation | March C- passes on all ten banks; a stuck bit in bank 3 is reported as bank 3 alone (`make bist-fault`) |
-| scan | 16 chains shifting at 25 MHz | 16 chains of 111 to 383 flops shift through (`make scan-shift`) |
-| four-state reset | no control output unknown after reset | none, on the RTL, the synthesized and the final netlist (`make four-state`) |
-| DRC and LVS | no violation, no waiver | 0 markers, LVS clean |
-| logic cells | about 31,000 estimated, corrected to about 20,500 at the first synthesis | 20,727 at ten buffers, within the limit of 41,000 |
-| outline | 2,208 x 3,320 um, fixed at RTL freeze from 52% core utilization | 2,208 x 3,320 um; 52.5% placed, 54.7% routed |
-| power at the workload | | 60.27 mW (21.9 mW core, 38.4 mW pads), over the workload's 192 full-rate frames |
+| target | specification | release 1.0 | release 1.1 |
+|---|---|---|---|
+| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | worst setup +0.089 ns (a scan input); `core_clk` register paths +1.177 ns | functional worst +0.185 ns (`out_ready`); `core_clk` register paths +1.386 ns; scan inputs +2.530 ns. In shift the scan-in latches borrow and read 0 ns |
+| hold | at slow and fast, both modes | +0.118 ns | +0.123 ns (func, fast), +0.127 ns (shift, fast) |
+| cells added for hold, `out_ready` chains apart | | 2,721 | 392 |
+| core power at the workload | | 21.86 mW (60.27 mW with pads) | 17.75 mW (56.17 mW with pads) |
+| standard-cell area, fill and decap cells apart | | 614,497 um2 | 586,233 um2 |
+| port budgets | as in the specification, both modes | met | met; the slack of each port group is in the integration notes |
+| throughput, full-rate random payload | at least 800 Mbps | 800.0 Mbps | 800.0 Mbps (bench `+test=workload`) |
+| tag latency, idle ready stream | at most 22 core cycles at the pads | 18.40 cycles | 17.15 cycles in the bench, 18.41 with the east pad delay (`make check-latency`) |
+| static IR drop | 2% per rail at 1.25 times the peak workload, so 1.6% at the workload's power | 0.31%, 0.31% | 0.30% (VDD), 0.28% (VSS) |
+| supply current density | 60% of the technology LEF limit at 1.25 times the peak workload, on every segment and via, pad connections included, so 48% at the workload's power | 19.5%; pads 1.9% | worst 21.2% (Metal1 rail of VDD); pad connections at most 1.6% against 60% at 1.25 times, on all ten core pads (`make check-current-density`) |
+| clock trunk | double width and spacing from the pad through the first buffer levels | pad net and first level judged | the four nets from the pad to the first branching net, all on the rule, pin tapers aside (`make check-clock-trunk`) |
+| memory BIST | a March test passes on every macro in final-netlist simulation | passes | March C- passes on all ten banks; a stuck bit in bank 3 is reported as bank 3 alone (`make bist-fault`) |
+| scan | 16 chains shifting at 25 MHz | 16 chains | 16 chains of 111 to 383 flops shift through (`make scan-shift`) |
+| four-state reset | no control output unknown after reset | none | none, on the RTL, the synthesized and the final netlist (`make four-state`) |
+| DRC and LVS | no violation, no waiver | clean | 0 markers, LVS clean; the kit's extra rules and a strict antenna deck clean too |
+| logic cells | about 31,000 estimated, corrected to about 20,500 at the first synthesis | 20,727 | 19,652 at ten buffers, within the limit of 41,000 |
+| outline | 2,208 x 3,320 um, fixed at RTL freeze from 52% core utilization | 52.5% placed, 54.7% routed | 2,208 x 3,320 um; 52.4% placed, 54.0% routed |
 
 The IR and current-density limits are set at 1.25 times the peak workload,
 and both figures scale with current, so the checks judge the workload's own
@@ -47,74 +50,81 @@ power against 2% / 1.25 and 60% / 1.25 (specification, Power and clock
 distribution). The pad connections are judged at 1.25 times the workload's
 power against 60%. The workload is the bench run `+test=workload`: 192
 frames back to back at the full input rate, with random payload, over all 64
-VCIDs, all ten buffers (18 to 21 frames each) and all four streams. Sign-off
-counts its activity from 25,118 ns to 1,991,198 ns, the first stored frame's
-first symbol to the last frame's last symbol.
+VCIDs, all ten buffers and all four streams. Sign-off counts its activity
+from 25,118 ns to 1,991,198 ns, the first stored frame's first symbol to the
+last frame's last symbol. Core power is sign-off's `power_mw` less
+`pad_power_mw`; the pads take 38.4 mW, set by the 10 pF board loads.
+
+The standard-cell area is sign-off's `cell_area_um2`, which counts no fill
+or decap cell. The decap cells add 3.74 nF between `VDD` and `VSS` and
+83 uW of leakage at the typical corner, which sign-off's power leaves out
+because they are not in the netlist (`runs/decap_fill.rst`).
 
 ### Cell counts
 
-Two cell counts appear in the project, 20,727 in this table and sign-off's
-21,911 in `runs/signoff.csv`. Both are tallies of the same synthesized
-netlist (`build/chakwal/synth.v`).
+The logic cells (19,652) are the synthesized netlist's cells, registers
+included (5,696), buffers and ties aside, as the synthesis report and
+sign-off's size check count them. Sign-off's `synth_cells` (20,688, in
+`runs/signoff.csv`) counts every instance of the synthesized netlist but the
+ten SRAMs and the twenty supply pads, which have no connection in the
+netlist. The routed layout holds 28,429 placed cells.
 
-| count | what it counts | where |
-|---|---|---|
-| 20,727 | logic cells, registers included (5,696), buffers (1,105) and ties (19) aside | synthesis report `build/flow/synth/synth_cells.txt`; sign-off's size check of `release_1_0` gives the same figure as `logic_cells` and holds it to the limit |
-| 21,851 | every standard cell | synthesis report |
-| 21,941 | every instance: standard cells, 10 SRAMs and 80 pads | synthesis report; the floorplan stage reads as many instances (`2_1_floorplan.log`) |
-| 21,911 | sign-off's `synth_cells` figure, recorded in `runs/signoff.csv` | sign-off's size check on `build/chakwal/synth.v`, in every whole run and in `release_1_0` |
+## Release 1.1
 
-The 21,911 of sign-off is 30 below the instance count. It equals the
-standard cells and the 60 signal pads, that is, every instance except the
-ten SRAMs and the twenty supply pads (which have no connection in the
-netlist). Sign-off's report does not break the figure down. The size check
-judges the 20,727 logic cells.
+Closed in release 1.1, against release 1.0:
 
-## Closed and open
-
-Release 1.0 is commit `db77c81`. Closed in it, against the run before
-(`a6e3aa6`):
-
-- Hold is repaired in the ECO stage on extracted parasitics, in both modes
-  at both corners: worst hold +0.118 ns, from +0.034 ns
-  (`runs/hold_margin.rst`).
-- The north and south core supply pads have straps to the core ring, so all
-  ten pads feed the core; the pad connections are judged on their own
-  (`runs/pad_straps.rst`).
-- The kit's extra DRC rules and a stricter antenna deck were run on the
-  release layout. The extra rules found GatPoly fill end caps (GFil.j) and,
-  on the first pad straps, top-metal slits (Slt.c); the fill and the straps
-  were fixed at their cause (`runs/extra_decks.rst`).
-- The four-state reset and the BIST simulations run on the final netlist
-  too, in `make own-checks`.
-- The scan output mux is tested by the bench in test mode.
+- Hold is repaired at its cause (`runs/hold_at_cause.rst`). Each bank is
+  clocked ahead of the registers that drive it, from a buffer of its own on
+  a higher level of the tree, and its inputs need no delay. Each rising-edge
+  `core_clk` chain head takes its scan input through a scan-in latch, which
+  frees the scan inputs' functional bound (+0.089 to +2.53 ns). Chains keep
+  to one clock net at a time. Hold is repaired once, in the ECO stage, on
+  extractions that match sign-off's, with one delay cell sized to each
+  shortfall and shared along fanouts, and a margin of 0.13 ns derived from
+  the measured difference between the two extractions. 392 cells against
+  2,721, and +0.123 ns of hold against +0.118 ns.
+- 115 clock gates on 966 registers that hold their value for many cycles,
+  group by group: core power 17.75 mW against 21.86 mW
+  (`runs/clock_gating.rst`).
+- Decap cells fill the core's gaps ahead of the plain fillers, outside the
+  banks' keep-outs; the kit's extra DRC rules and the strict antenna deck
+  pass on the release layout (`runs/decap_fill.rst`, `runs/extra_decks.rst`).
+- The clock trunk check judges every net from the pad to the first branching
+  net, and any other net on the trunk rule.
 
 Open, weak or not run:
 
-- Two mutants survive the bench, whose release run counts it alone (29 of
+- Sign-off checks the spacing of nets with a non-default rule against the
+  technology LEF, not against the rule, so the trunk's double spacing rests
+  on the router and the project's clock trunk check alone. The check counts
+  as a pin taper any default-width piece inside the outline of a cell that
+  the net reaches: the router leaves the driver of the fourth trunk net
+  through a 2.3 um Metal4 jog at the default width.
+- Three mutants survive the bench, whose release run counts it alone (28 of
   30, and 19 of 20 in control logic, both above the bars). An inverted clock
-  on the clock gate of the SCID register makes an SCID write take effect one
-  core cycle sooner, inside the eight cycles that the interface allows, so no
-  port-level test can tell it from the design. A BIST write inversion in
-  bank 0 is invisible with fault-free memory models; the faulty-bank extra
-  bench (`tests/extra_bench/`) catches it, which counts outside a release
-  only. One more mutant is proved equivalent and one (a BIST enable that is
-  never reset) is set aside by sign-off.
-- Coverage is 1,005 of 1,009 lines and 339 of 345 branches. The bench never
-  retires a stream's only queued frame in the cycle in which a new frame
-  joins that stream (`rtl/frame_buffer.sv`, line 253), and no bank fails a
-  BIST compare on the RTL, since the bench's memories have no fault
-  (`rtl/buffer_bank.sv`, line 138; the faulty-bank extra bench and `make
-  bist-fault` reach it).
-- The worst setup slack (+0.089 ns) is on the scan inputs into the chain
-  heads, which are bounded to one core period in the functional mode only so
-  that they are constrained. The same inputs need delay for shift-mode hold,
-  which costs them 0.07 ns of that setup. The worst hold (+0.118 ns) is in
-  scan shift on the same inputs. The `out_ready` hold in scan shift
-  (+0.135 ns) holds for the tester's minimum input delay of 0 ns.
-- The hold repair strings up to ten `sg13g2_buf_1` on a bank input pin
-  (1,741 cells, 0.6% of the cell area), where a delay cell would not fit the
-  setup left on the scan inputs.
+  on the SCID register's clock gate makes an SCID write take effect one core
+  cycle sooner, inside the eight cycles that the interface allows, so no
+  port-level test can tell it from the design. Two are new with the clock
+  gates: `discard` held at 1 after a skip (`rtl/frame_buffer.sv`, line 409),
+  which is read only together with `occupied` and rewritten at every
+  accept, and `first_accept` inverted in slot 32's accept decode (line 386),
+  which can leave slot 0 of buffer 8 marked full with no frame in it; only a
+  bench that then fills buffer 8, or resets transmit and checks the skip
+  counter, would see it. The bench is locked and was not changed.
+- Coverage by the bench alone is 99.8% of lines and 98.5% of branches.
+  Four branches are not taken: the idle counter at its top value
+  (`rtl/frame_buffer.sv`, line 156), the guards against a slot index past
+  the last slot (lines 200 and 223), and an SPI read whose answer is not
+  ready when its data phase starts (`rtl/spi_target.sv`, line 91).
+- The `out_ready` paths need five delay cells for hold in scan shift, since
+  their capture registers sit late in the tree, and keep +0.185 ns of their
+  functional setup at the slow corner, the least of the functional mode.
+- In scan shift the scan-in latches borrow time, so sign-off's worst setup
+  figure is 0 ns. A tester must change the scan inputs inside the shift
+  mode's window, 0 to 10 ns after the rising edge; a later change enters
+  the latched chains one shift late (integration notes, Scan chains).
+- The clock-gating gains of the small groups are within the 0.2 mW by which
+  the clock tree's power moves from one layout to the next.
 - Scan capture runs at the 25 MHz shift clock, so scan covers static faults
   only. No ATPG was run and no pattern set or fault coverage is delivered.
   The SRAMs are tested by BIST alone.
@@ -123,10 +133,6 @@ Open, weak or not run:
 - No check compares the hand-off Liberty models or SPEF with sign-off
   timing. The fast corner uses the banks' -55 C view, the nearest that the
   kit gives to -40 C.
-- The flow's own timing of the port paths before the ECO stage reads up to
-  3 ns too slow, because its extraction counts the pad pin metal into the
-  port nets; the ECO stage leaves those nets out, and port slack is taken
-  from sign-off only.
 - The logic came out a third below the 31,000-cell estimate even at the
   largest allowed buffer count, and the planned size was corrected from the
   first synthesis. The specification gives the reason (Buffer count).
@@ -162,7 +168,8 @@ and the step that each runs.
 | `make own-checks` | the project's own checks of what sign-off does not measure |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | the whole chip from a clean checkout to GDS, then `signoff` and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make deck-layout`, then `make extra-rules` and `make strict-antenna` | the kit's extra DRC rules (about 95 minutes) and the strict antenna deck (about 45) on a copy of the hand-off layout |
+| `make deck-layout`, then `make extra-rules` and `make strict-antenna` | the kit's extra DRC rules (40 to 95 minutes, with the machine's load) and the strict antenna deck (about 45) on a copy of the hand-off layout |
+| `make hold-cells`, `make hold-correlation`, `make decap-figures` | the records' tables: hold cells of each stage by endpoint class, the flow's hold slack against sign-off's at the fast corner, and the decap cells' capacitance and leakage |
 | `make handoff-excerpts` | short excerpts of the sign-off and own-check reports in `runs/handoff` |
 
 The build folder is `build/`. CI runs `.ci/run`, which calls `make ci`.
