@@ -11,8 +11,9 @@ configuration, the channel map and the counters, and starts memory BIST.
 
 ![routed layout](doc/layout.png)
 
-This is release 1.1, commit `a36b68f`. Release 1.0 is commit
-`db77c81` and rebuilds from it as before. The die is 2,208 x 3,320 um with
+This is release 1.1, commit `a36b68f`; the commits after it change only
+documents and records. Release 1.0 is commit `db77c81` and rebuilds from it
+as before. The die is 2,208 x 3,320 um with
 seal ring and fill, 60 signal pads and ten supply pairs.
 
 ## Targets and results
