@@ -43,6 +43,14 @@ working tree from the same build inputs, on which ``make extra-rules`` and
 ``make strict-antenna`` passed (``runs/extra_decks.rst``) and on which the
 ``--record`` run renewed ``runs/signoff.csv``.
 
+In the release clone, ``make views`` then wrote the hand-off views (GDS,
+LEF, Liberty at three corners, netlist, SPEF and SDC) and ``make
+handoff-excerpts`` the excerpts in ``runs/handoff``. CI (``.ci/run``, which
+calls ``make ci``) passed on a clean clone of the commit that records this
+run, in 4 minutes 25 seconds: bench, coverage and mutants, the flow through
+placement, the floorplan check, the early sign-off run and equivalence of the
+placed netlist.
+
 Figures against release 1.0
 ---------------------------
 
