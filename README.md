@@ -12,7 +12,7 @@ configuration, the channel map and the counters, and starts memory BIST.
 ![routed layout](doc/layout.png)
 
 This is release 1.1, commit `a36b68f`; the commits after it change only
-documents and records. Release 1.0 is commit `db77c81` and rebuilds from it
+documents, records and one comment of the flow. Release 1.0 is commit `db77c81` and rebuilds from it
 as before. The die is 2,208 x 3,320 um with
 seal ring and fill, 60 signal pads and ten supply pairs.
 
