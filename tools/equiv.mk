@@ -68,11 +68,11 @@ equiv-synth: $(EQUIV_SYNTH)/in/net.v
 
 # the placed netlist without bond pads, which have no function, and with the scan-in latches read as
 # buffers, since with scan_en low they drive only deselected scan data pins
-$(EQUIV_PLACE)/in/placed.v: $(EQUIV_ODB) scripts/write_netlist.tcl scripts/join_scan_latches.py
+$(EQUIV_PLACE)/in/placed.v: $(EQUIV_ODB) scripts/write_netlist.tcl scripts/equiv_netlist.py
 	@mkdir -p $(@D)
 	ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $(EQUIV_PLACE))/placed_layout.v $(OPENROAD_EXE) -exit scripts/write_netlist.tcl \
 	  > $(EQUIV_PLACE)/write_netlist.log 2>&1
-	$(PYTHON) scripts/join_scan_latches.py $(EQUIV_PLACE)/placed_layout.v $@
+	$(PYTHON) scripts/equiv_netlist.py $(EQUIV_PLACE)/placed_layout.v $@
 
 # the netlist of the first job against the placed netlist, register by register, with scan off
 equiv-place: equiv-synth $(EQUIV_PLACE)/in/placed.v
