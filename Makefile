@@ -25,7 +25,8 @@ export FLOW_SDC ?= $(CURDIR)/constraints/flow.sdc
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pad_ring.tcl flow/tracks.tcl \
   flow/route_layers.tcl flow/macros.tcl flow/pdn.tcl flow/pad_straps.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_SCRIPTS := flow/config.mk flow/legalize.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_SCRIPTS := flow/config.mk flow/legalize.tcl flow/post_global_place.tcl flow/spares.tcl \
+  $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/repair_setup.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/route_layers.tcl flow/repair_setup.tcl flow/decap.tcl
 ECO_SCRIPTS := flow/config.mk flow/route_layers.tcl flow/eco.tcl $(CONSTRAINT_FILES)

@@ -603,6 +603,171 @@ A change of the channel map or the stream map takes effect from the next
 frame, so it can be made in traffic. A receive or transmit reset can be used
 in traffic as well, with the outcome that the interface gives.
 
+Spare cells
+-----------
+
+The base layout carries 391 spare cells for later metal-only changes, about
+2% of the 19,652 logic cells. They form 17 clusters, each with the same kit
+of 23 cells, spread over the standard-cell area in proportion to the logic
+around them. The flow adds them after global placement, before the scan
+chains are stitched, and detailed placement legalizes them with the other
+cells. The figures in this section are from a flow run of the release 1.2
+base layout through the ECO stage, ahead of its release run.
+
+Placement
+~~~~~~~~~
+
+The standard-cell area is divided into four regions. Each region gets
+clusters in proportion to its placed cells (buffers, delay cells and ties
+aside), and within a region the clusters start at the centres of k-means
+groups of those cells. Each cluster then takes the free spot nearest its
+centre in the same field. It must lie outside the bank keep-outs, 25 um
+inside the core edge and at least 80 um from the ``core_clk`` trunk, which
+runs from the north pad along the top of the core and down the west side of
+the bank column to its first branching. A spot in the correlator's
+low-density area costs 300 um of extra distance, so a cluster is placed
+there only when its logic lies there. This is the case for the control
+cluster and for west clusters 5 to 7.
+
+.. list-table:: Regions and clusters
+   :header-rows: 1
+
+   * - region
+     - area
+     - placed cells
+     - clusters
+     - cluster centres in the routed layout (um)
+   * - ``west``
+     - west of the bank column: symbol capture and FIFO, correlator, sync
+       state machine, aligner and router
+     - 14,855
+     - 12
+     - (661, 811), (481, 864), (681, 926), (535, 1004), (697, 998),
+       (675, 1429), (719, 1603), (674, 1837), (519, 2319), (628, 2325),
+       (540, 2472), (630, 2686)
+   * - ``control``
+     - 50 um bins of the west field in which most registers belong to the
+       SPI, the register file or the reset synchronizers
+     - 1,361
+     - 1
+     - (492, 1726)
+   * - ``channel``
+     - the width of the bank column: the channels with the bank write and
+       read capture logic
+     - 3,421
+     - 3
+     - (1232, 1151), (1243, 1667), (1225, 2174)
+   * - ``east``
+     - east of the bank column: arbiter, read mux and east port
+     - 1,892
+     - 1
+     - (1743, 1680)
+
+Clusters are numbered from south to north within their region. After
+legalization each cluster spans at most 47 x 34 um. The nearest spare cell
+lies 76 um from the trunk wires and 88 um from a trunk buffer.
+
+Kit and connections
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Spare cells by type and region
+   :header-rows: 1
+
+   * - cell
+     - west
+     - control
+     - channel
+     - east
+     - total
+   * - ``sg13g2_inv_1``
+     - 24
+     - 2
+     - 6
+     - 2
+     - 34
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 12 each
+     - 1 each
+     - 3 each
+     - 1 each
+     - 17 each
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - 12 each
+     - 1 each
+     - 3 each
+     - 1 each
+     - 17 each
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 24 each
+     - 2 each
+     - 6 each
+     - 2 each
+     - 34 each
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 12 each
+     - 1 each
+     - 3 each
+     - 1 each
+     - 17 each
+   * - ``sg13g2_dlygate4sd3_1``
+     - 12
+     - 1
+     - 3
+     - 1
+     - 17
+   * - ``sg13g2_sdfrbpq_1``
+     - 24
+     - 2
+     - 6
+     - 2
+     - 34
+   * - ``sg13g2_tiehi``
+     - 12
+     - 1
+     - 3
+     - 1
+     - 17
+   * - ``sg13g2_tielo``
+     - 36
+     - 3
+     - 9
+     - 3
+     - 51
+   * - all
+     - 276
+     - 23
+     - 69
+     - 23
+     - 391
+
+Every input of a combinational spare is tied through the cluster's own tie
+cells, the NAND2 and AND2 inputs high and all others low. A tie drives at
+most eight inputs, the Liberty's default fanout limit. The outputs are left
+open. The combinational spares, the ties and the tie nets are marked
+``dont_touch``, so repair and buffer removal leave them alone.
+
+The spare flops take D from a low tie, the clock from the ungated
+``core_clk`` net, ``RESET_B`` from the core reset net of the nearest
+ordinary ``core_clk`` register and ``SCE`` from ``scan_en``. They are not
+``dont_touch``, because the tree builder must add them to the ``core_clk``
+tree, and the stitch puts them into the ``core_clk`` chains like any other
+register. A change that uses a spare flop moves its D pin off the tie, and
+the flop keeps its place in the chain. The 34 spare flops lengthen the
+``core_clk`` chains to 384 and 385 flops, 5,728 scan flops in all, so the
+longest chain then takes 385 shift cycles. The chain table under Scan chains
+is that of release 1.1, which has no spares.
+
+Spare instances are named ``spare_<region>_<cluster>_<type>_<index>``, for
+example ``spare_west_3_nand2_1_1``, and their tie nets
+``spare_<region>_<cluster>_low_<index>`` and
+``spare_<region>_<cluster>_high_<index>``, so ``get_cells spare_*`` finds
+them all. The floorplan check (``make check_floorplan``) counts them by type
+and region. It fails when the number of clusters differs from
+``SPARE_CLUSTERS`` or the clusters differ in kit, when a spare lies in a
+bank keep-out, when a spare input or a spare flop's D pin is not on a tie,
+or when a spare flop is missing from a ``core_clk`` chain of
+``scan_chains.txt`` or is not on the ungated clock and the core reset.
+
 Runs behind the figures
 -----------------------
 

@@ -40,10 +40,13 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/macros.tcl
 export PDN_TCL = $(DESIGN_HOME)/flow/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_HOME)/flow/pad_straps.tcl
 
-# scan: flops swapped after the floorplan, chains stitched by place after global placement
+# scan: flops swapped after the floorplan; after global placement the spare clusters go in
+# and the chains are stitched by place
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/post_global_place.tcl
 export SCAN_CHAINS = 16
+# 17 clusters of 23 cells, 2% of the logic cells
+export SPARE_CLUSTERS = 17
 
 # placement
 export MIN_ROUTING_LAYER = Metal2

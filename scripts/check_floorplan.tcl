@@ -233,6 +233,8 @@ foreach net {VDD VSS} {
 }
 
 # scan chains: from a scan input through the scan data pins of flops to an output
+set chain_of [dict create]
+set chain_length [dict create]
 set chains_expected [setting SCAN_CHAINS 0]
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -298,15 +300,166 @@ if {$chains_expected == 0} {
       incr heads
       set length 1
       set current $flop
+      set head [$flop getName]
+      dict set chain_of $head $head
       while {[set next [next_scan_flop [[$current findITerm Q] getNet]]] ne "NULL"} {
         set current $next
+        dict set chain_of [$current getName] $head
         incr length
       }
       lappend lengths $length
+      dict set chain_length $head $length
     }
   }
   result scan [expr {$heads == $chains_expected}] "$heads chains of $chains_expected, lengths [lsort -integer $lengths]"
 }
+
+# spare cells
+# Names read spare_<region>_<cluster>_<type>_<index>. Every cluster holds the same kit, clear of the
+# keep-outs, with each input of a spare on a tie cell and each spare flop in a chain on core_clk.
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
+}
+
+# port at the head of a clock net through repeaters, or "gated" behind a clock gate
+proc clock_port {net} {
+  while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL"} {
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return gated
+    }
+    if {[string match sg13g2_IOPadIn $master]} {
+      foreach port [[[$driver findITerm pad] getNet] getBTerms] {
+        return [$port getName]
+      }
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
+
+proc reset_source {net} {
+  while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "none" : [$net getName]}]
+}
+
+set clusters_expected [setting SPARE_CLUSTERS 0]
+set spares {}
+set kits [dict create]
+set table [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([a-z]+)_([0-9]+)_(.+)_([0-9]+)$} [$inst getName] -> region cluster kind]} {
+    lappend spares $inst
+    dict lappend kits ${region}_$cluster $kind
+    dict incr table $kind,$region
+  }
+}
+set regions [lsort -unique [lmap key [dict keys $table] {lindex [split $key ,] 1}]]
+set kinds [lsort -dictionary -unique [lmap key [dict keys $table] {lindex [split $key ,] 0}]]
+puts [format "%-14s %-20s %s" "spare cells" type [join [lmap column [concat $regions total] {format %9s $column}] ""]]
+foreach kind $kinds {
+  set row {}
+  set sum 0
+  foreach region $regions {
+    set count [expr {[dict exists $table $kind,$region] ? [dict get $table $kind,$region] : 0}]
+    lappend row $count
+    incr sum $count
+  }
+  puts [format "%-14s %-20s %s" "" $kind [join [lmap column [concat $row $sum] {format %9s $column}] ""]]
+}
+set clusters_by_region [lmap region $regions {
+  format "%s %d" $region [llength [lsearch -all [lmap key [dict keys $kits] {lindex [split $key _] 0}] $region]]
+}]
+set kit_forms [lsort -unique [lmap {key kit} $kits {lsort $kit}]]
+result spares [expr {$clusters_expected > 0 && [dict size $kits] == $clusters_expected && [llength $kit_forms] == 1}] \
+  "[llength $spares] cells in [dict size $kits] clusters of $clusters_expected ([join $clusters_by_region {, }]),\
+ [llength $kit_forms] kit[expr {[llength $kit_forms] == 1 ? " of [llength [lindex $kit_forms 0]] cells" : "s"}]"
+
+set intruders {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - [ord::microns_to_dbu $halo_x] && [$box xMin] < [$keep xMax] + [ord::microns_to_dbu $halo_x]
+        && [$box yMax] > [$keep yMin] - [ord::microns_to_dbu $halo_y] && [$box yMin] < [$keep yMax] + [ord::microns_to_dbu $halo_y]} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+result "spare halos" [expr {[llength $spares] > 0 && [llength $intruders] == 0}] \
+  "[llength $intruders] of [llength $spares] spares within $halo_x x $halo_y um of a bank [join [lrange $intruders 0 4] {, }]"
+
+set inputs 0
+set loose {}
+foreach inst $spares {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_tie* $master]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || ([string match sg13g2_sdf* $master] && [[$pin getMTerm] getName] ne "D")} {
+      continue
+    }
+    incr inputs
+    set driver [expr {[$pin getNet] eq "NULL" ? "NULL" : [net_driver [$pin getNet]]}]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      lappend loose "[$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+result "spare ties" [expr {$inputs > 0 && [llength $loose] == 0}] \
+  "$inputs spare inputs and flop D pins, [llength $loose] not on a tie cell [join [lrange $loose 0 4] {, }]"
+
+# chains as the flow described them, by first flop
+set chain_file [expr {[info exists ::env(SCAN_CHAIN_FILE)] ? $::env(SCAN_CHAIN_FILE) : "[file dirname $::env(DEF_FILE)]/scan_chains.txt"}]
+set described [dict create]
+if {![catch {open $chain_file} file]} {
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 6 && ![string match #* $line]} {
+      lassign $line index clock length first
+      dict set described $first [list $clock $length]
+    }
+  }
+  close $file
+}
+set reset_votes [dict create]
+foreach flop $scan_flops {
+  if {![string match spare_* [$flop getName]]} {
+    dict incr reset_votes [reset_source [[$flop findITerm RESET_B] getNet]]
+  }
+}
+set core_reset [lindex [lsort -integer -decreasing -stride 2 -index 1 $reset_votes] 0]
+set flops 0
+set wrong {}
+foreach inst $spares {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr flops
+  set name [$inst getName]
+  set head [expr {[dict exists $chain_of $name] ? [string map {\\ {}} [dict get $chain_of $name]] : ""}]
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $described $head] || [lindex [dict get $described $head] 0] ne "core_clk"
+      || [lindex [dict get $described $head] 1] != [dict get $chain_length [dict get $chain_of $name]]} {
+    lappend wrong "$name in no core_clk chain of [file tail $chain_file]"
+  } elseif {$clock ne "core_clk"} {
+    lappend wrong "$name clocked from $clock"
+  } elseif {[reset_source [[$inst findITerm RESET_B] getNet]] ne $core_reset} {
+    lappend wrong "$name reset from [reset_source [[$inst findITerm RESET_B] getNet]]"
+  }
+}
+result "spare flops" [expr {$flops > 0 && [llength $wrong] == 0}] \
+  "$flops spare flops, [expr {$flops - [llength $wrong]}] in core_clk chains on the ungated clock and the core reset [join [lrange $wrong 0 4] {, }]"
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"
