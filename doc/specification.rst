@@ -1070,8 +1070,14 @@ hold slack at the fast corner exceeds sign-off's by at most 0.017 ns on the
 ends within 0.3 ns of slack, and by 0.008 ns for 99% of all ends.
 
 ``out_ready`` keeps a chain of four ``sg13g2_dlygate4sd3_1`` ahead of its
-capture register, on which the repair adds what the measure asks, and
-``scan_en`` one delay cell at its pad (see Test structure).
+capture register, and ``scan_en`` one delay cell at its pad (see Test
+structure). The ends are measured again once these cells are in, so the
+repair adds only what they leave missing. In ``shift`` the tester may change
+``out_ready`` at the ``core_clk`` edge, while ``ready_q`` is clocked 1.1 ns
+(fast) and 2.5 ns (slow) down the tree, and every nanosecond of hold delay at
+the fast corner costs about 2.7 ns of the port's functional setup at the slow
+corner. The chain leaves about 0.08 ns to repair at the fast corner, which
+one ``sg13g2_dlygate4sd1_1`` on each path covers.
 
 Decoupling fill
 ~~~~~~~~~~~~~~~

@@ -149,9 +149,9 @@ proc net_terminals {block} {
 }
 
 # In shift the tester may drive out_ready at the core_clk pad edge, while ready_q sits
-# about 2.5 ns down the core_clk tree. Four of the longest delay gates add about 2.5 ns
-# of hold delay at the slow corner and 1 ns at the fast one; the repair below adds what
-# the measure still asks, out of the functional setup of the same paths.
+# about 1.1 ns (fast) and 2.5 ns (slow) down the core_clk tree. Four of the longest delay
+# gates add about 0.93 ns of hold delay at the fast corner and take 2.5 ns of functional
+# setup at the slow one; the repair below adds what the measure still asks.
 set delay_cell sg13g2_dlygate4sd3_1
 set chain_length 4
 
@@ -394,6 +394,11 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     incr hold_added $scan_enable_cells
     utl::info FLW 977 "eco: $scan_enable_cells delay cells at the scan_en pad"
     set chains_built 1
+
+    # Measure again on top of the chains and the scan_en cell. The shortfalls above were taken
+    # without them, and gave each out_ready path a fifth long delay gate where about 0.08 ns was
+    # missing, and the scan enable pins 33 cells that the pad's cell already covered.
+    set missing [ends_missing $block $scenes $margin]
   }
 
   for {set round 0} {$round < 16} {incr round} {
