@@ -524,7 +524,7 @@ module chakwal_tb;
         if (turns_checked < 8)
           board.fail($sformatf("run did not produce its case: %0d windows with every stream waiting", turns_checked));
       "rx": begin
-        expect_count(CNT_FILLED, 3);
+        expect_count(CNT_FILLED, 4);
         expect_frame(2, 1, 1);
       end
       "tx":
@@ -965,13 +965,14 @@ module chakwal_tb;
   endtask
 
   task automatic run_receive_reset();
-    longint start[16];
+    longint start[20];
     cadu_settings settings;
     configure(4);
+    map_channel(15, 5);
     lead_in(1, 10);
-    for (int n = 1; n <= 14; n++) begin
+    for (int n = 1; n <= 19; n++) begin
       start[n] = source.appended;
-      settings = next_frame(10 + n % 4);
+      settings = next_frame(n >= 17 ? 15 : 10 + n % 4);
       if (n == 4)
         settings.false_marker_at = 96;
       source.cadu(settings);
@@ -999,6 +1000,21 @@ module chakwal_tb;
     wait_symbol(octet_symbol(start[10], 500));
     spi_write(ADDR_IDLE_TIMEOUT, 32'd600);
     stop_sym_clk(octet_symbol(start[11], 500), 1000 * core_period);
+
+    // timeout off, and sym_clk stopped in frame 16 for longer than the reset timeout
+    wait_symbol(octet_symbol(start[14], 500));
+    spi_write(ADDR_IDLE_TIMEOUT, 32'd0);
+    stop_sym_clk(octet_symbol(start[16], 500), 3000 * core_period);
+
+    // frames 17 and 18 wait in buffer 5 behind stopped stream 1 while frame 19,
+    // in the buffer's third slot, is cut by a receive reset
+    wait_symbol(start[17]);
+    ready_target[1] = 1'b0;
+    spi_write_at(octet_symbol(start[19], 400), ADDR_CONTROL, 32'h1);
+    if (model.occupied[5] != 3)
+      board.fail($sformatf("run did not produce its case: buffer 5 holds %0d frames at the cut", model.occupied[5]));
+    spi_write(ADDR_CONTROL, 32'h0);
+    ready_target[1] = 1'b1;
   endtask
 
   // transmit reset with a backlog, then a stream remap with one stream stopped
@@ -1008,9 +1024,19 @@ module chakwal_tb;
     model_frame frame_a;
     model_frame frame_b;
     int first;
+    longint backlog;
     configure(4);
-    ready_target = 4'b1001;
+    for (int b = 4; b < NUM_BUFFERS; b++)
+      map_channel(10 + b, b);
     lead_in(0, 10);
+
+    // the other buffers each send one frame whole with no header behind it,
+    // so that the transmit reset finds their slots free
+    for (int b = 4; b < NUM_BUFFERS; b++) begin
+      source.cadu(next_frame(10 + b));
+      source.gap(40);
+    end
+    backlog = source.appended;
     source.cadu(next_frame(11));
     source.cadu(next_frame(12));
     source.cadu(next_frame(10));
@@ -1025,6 +1051,8 @@ module chakwal_tb;
     source.cadu(next_frame(13));
     source.cadu(next_frame(10));
 
+    wait_symbol(backlog);
+    ready_target = 4'b1001;
     spi_write_at(octet_symbol(start, 500), ADDR_CONTROL, 32'h2);
     spi_expect(ADDR_STATUS, {24'd0, 8'b0000_1010}, "STATUS in transmit reset");
     ready_toggle_ppm = '{400000, 400000, 400000, 400000};
