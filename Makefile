@@ -44,8 +44,6 @@ $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 OPENROAD := openroad
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(OPENROAD_EXE)
-ORFS_FINAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  FLOW_VARIANT=$(FINAL_VARIANT) OPENROAD_EXE=$(OPENROAD_EXE)
 
 .PHONY: all synth floorplan place cts grt route eco final views signoff check_floorplan images clean FORCE
 all: place
@@ -63,7 +61,6 @@ $(BUILD)/stamps/cts: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(CONSTRAINT_FILES)
 $(BUILD)/stamps/grt: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 $(BUILD)/stamps/route: $(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
 $(BUILD)/stamps/eco: $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
-$(BUILD)/stamps/finish: $(FINAL_RESULTS)/5_route.odb flow/config.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -109,52 +106,65 @@ $(FINAL_RESULTS)/5_route.odb: $(BUILD)/stamps/eco
 	@grep -e 'FLW-096[3-6]' -e 'DRT-0199' -e 'ANT-000' $(FINAL_REPORTS)/eco.log
 	mv -f $@.new $@
 
-$(FINAL_RESULTS)/6_final.def: $(BUILD)/stamps/finish
-	$(ORFS_FINAL) do-finish
+# finish, GDS, seal ring and fill of one variant's routed database, and its hand-off for sign-off
+# $(1) variant, $(2) hand-off folder
+PYTHON_EXE ?= python3
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+SEAL_RING := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+variant_results = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(1)
+die_size = $(shell awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(call variant_results,$(1))/6_final.def)
 
-$(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.def
-	$(ORFS_FINAL) do-gds
+define final_chain
+$(BUILD)/stamps/finish-$(1): $(call variant_results,$(1))/5_route.odb flow/config.mk
 
-# hand-off for sign-off
+$(call variant_results,$(1))/6_final.def: $(BUILD)/stamps/finish-$(1)
+	$$(ORFS) FLOW_VARIANT=$(1) do-finish
+
+$(call variant_results,$(1))/6_final.gds: $(call variant_results,$(1))/6_final.def
+	$$(ORFS) FLOW_VARIANT=$(1) do-gds
+
+$(2)/final.def: $(call variant_results,$(1))/6_final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# sign-off reads the pads from the database, so OpenROAD writes it with every view
+$(2)/final.odb: $(2)/final.def scripts/def_to_odb.tcl
+	LEF_FILES="$$(LEF_FILES)" DEF_FILE=$$< ODB_FILE=$$@ $$(OPENROAD) -no_init -no_splash -exit scripts/def_to_odb.tcl
+
+# the kit's seal ring takes the die's height as its width
+$(BUILD)/gds/$(1)/sealed.gds: $(call variant_results,$(1))/6_final.gds
+	@mkdir -p $$(@D)
+	$$(KLAYOUT_KIT) -r $$(SEAL_RING) -rd width=$$(word 2,$$(call die_size,$(1))) -rd height=$$(word 1,$$(call die_size,$(1))) \
+	  -rd input=$$(CURDIR)/$$< -rd output=$$(CURDIR)/$$@ > $$@.log 2>&1
+
+$(2)/final.gds: $(BUILD)/gds/$(1)/sealed.gds flow/fill.py
+	@mkdir -p $$(@D)
+	$$(PYTHON_EXE) flow/fill.py $$< $$@ > $(BUILD)/gds/$(1)/fill.log
+	@cat $(BUILD)/gds/$(1)/fill.log
+endef
+
 HANDOFF := build/chakwal
-final: $(HANDOFF)/synth.v $(HANDOFF)/final.def $(HANDOFF)/final.odb $(HANDOFF)/final.gds
+$(eval $(call final_chain,$(FINAL_VARIANT),$(HANDOFF)))
 
 $(HANDOFF)/synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/final.def: $(FINAL_RESULTS)/6_final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-# sign-off reads the pads from the database, so OpenROAD writes it with every view
-$(HANDOFF)/final.odb: $(HANDOFF)/final.def scripts/def_to_odb.tcl
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$< ODB_FILE=$@ $(OPENROAD) -no_init -no_splash -exit scripts/def_to_odb.tcl
-
-# seal ring from the kit, then fill in the top cell; the kit's seal ring takes the die's height as its width
-PYTHON_EXE ?= python3
-KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-SEAL_RING := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
-DIE_SIZE = $(shell awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(FINAL_RESULTS)/6_final.def)
-
-$(BUILD)/gds/sealed.gds: $(FINAL_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	$(KLAYOUT_KIT) -r $(SEAL_RING) -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) \
-	  -rd input=$(CURDIR)/$< -rd output=$(CURDIR)/$@ > $@.log 2>&1
-
-$(HANDOFF)/final.gds: $(BUILD)/gds/sealed.gds flow/fill.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/fill.py $< $@ > $(BUILD)/gds/fill.log
-	@cat $(BUILD)/gds/fill.log
+# A metal-only ECO on this layout adds its own design, hand-off and sign-off configuration here, and
+# makes it the one that 'make signoff' builds and judges; SIGNOFF_NAME=chakwal judges this layout.
+-include mk/eco.mk
+SIGNOFF_NAME ?= chakwal
+SIGNOFF_HANDOFF ?= $(HANDOFF)
+final: $(SIGNOFF_HANDOFF)/synth.v $(SIGNOFF_HANDOFF)/final.def $(SIGNOFF_HANDOFF)/final.odb $(SIGNOFF_HANDOFF)/final.gds
 
 # a whole sign-off run takes tens of minutes: its log is kept beside the report, and the own checks follow;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/chakwal.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_OUT).log; \
-	  $(MAKE) --no-print-directory own-checks; checks=$$?; \
+	  $(MAKE) --no-print-directory own-checks SIGNOFF_NAME=$(SIGNOFF_NAME); checks=$$?; \
 	  test $$status -eq 0 -a $$checks -eq 0
 
 $(REPORTS)/%_summary.txt: $(RESULTS)/%.odb scripts/stage_summary.tcl
@@ -191,7 +201,7 @@ $(BUILD)/images/%.png: $(RESULTS)/3_%.def
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
 # picture of the routed chip for the documents, cut down in size and colours to stay small
-$(BUILD)/images/route.png: $(HANDOFF)/final.def scripts/layout_image.tcl
+$(BUILD)/images/route.png: $(SIGNOFF_HANDOFF)/final.def scripts/layout_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
@@ -211,11 +221,11 @@ VIEW_CORNER_LIBS_fast = $(FAST_LIB_FILES)
 
 views: $(VIEWS)/chakwal.gds $(VIEWS)/chakwal_slow.lib $(VIEWS)/chakwal_typ.lib $(VIEWS)/chakwal_fast.lib
 
-$(VIEWS)/chakwal.gds: $(HANDOFF)/final.gds
+$(VIEWS)/chakwal.gds: $(SIGNOFF_HANDOFF)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/chakwal_%.lib: $(HANDOFF)/final.odb scripts/write_views.tcl $(CONSTRAINT_FILES)
+$(VIEWS)/chakwal_%.lib: $(SIGNOFF_HANDOFF)/final.odb scripts/write_views.tcl $(CONSTRAINT_FILES)
 	@mkdir -p $(@D)
 	CORNER=$* CORNER_LIBS="$(VIEW_CORNER_LIBS_$*)" ODB_FILE=$< VIEWS=$(VIEWS) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS)/views_$*.log 2>&1 \

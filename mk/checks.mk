@@ -3,11 +3,11 @@ PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 
 # sign-off outputs and layouts
-SIGNOFF_OUT ?= build/signoff/chakwal
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 IR_FOLDER ?= $(SIGNOFF_OUT)/ir
 LATENCY_REPORT ?= $(SIGNOFF_OUT)/report.json
 LATENCY_TIMING ?= $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/setup.rpt
-ROUTED_DEF ?= build/chakwal/final.def
+ROUTED_DEF ?= $(SIGNOFF_HANDOFF)/final.def
 PLACED_DEF ?= $(RESULTS)/3_place.def
 
 # simulation sources
@@ -17,7 +17,7 @@ CELL_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)
 SRAM_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 CHECK_RTL := rtl/chakwal_pkg.sv $(filter-out rtl/chakwal_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_NETLIST ?= build/flow/synth/chakwal.v
+SIM_NETLIST ?= $(SIGNOFF_HANDOFF)/synth.v
 BIST_FAULT ?= tests/bist_fault/stuck_bit.svh
 
 # the stitching script writes the chain description beside the netlist

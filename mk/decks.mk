@@ -8,15 +8,15 @@ ANTENNA_NAME ?= chakwal
 
 .PHONY: deck-layout extra-rules strict-antenna strict-antenna-bad kit-antenna-case
 
-deck-layout: $(HANDOFF)/synth.v $(HANDOFF)/final.odb $(HANDOFF)/final.gds
+deck-layout: $(SIGNOFF_HANDOFF)/synth.v $(SIGNOFF_HANDOFF)/final.odb $(SIGNOFF_HANDOFF)/final.gds
 	@mkdir -p $(DECK_LAYOUT)
 	cp $^ $(DECK_LAYOUT)/
 	@sha256sum $(DECK_LAYOUT)/final.gds
 
 # the kit's extra DRC rules, which a release of this size leaves out, as a sign-off run of its own
-$(DECKS)/chakwal_extra_rules.toml: $(SIGNOFF_CONFIG)
+$(DECKS)/chakwal_extra_rules.toml: signoff/$(SIGNOFF_NAME).toml
 	@mkdir -p $(@D)
-	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's|"build/chakwal/|"$(DECK_LAYOUT)/|' $< > $@
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's|"$(SIGNOFF_HANDOFF)/|"$(DECK_LAYOUT)/|' $< > $@
 	grep -q '^extra_rules = true' $@
 
 extra-rules: $(DECKS)/chakwal_extra_rules.toml
