@@ -3,16 +3,16 @@ chakwal,bench_tag_latency_cycles,17.15
 chakwal,bench_throughput_mbps,800
 chakwal,bench_traffic_end_ns,1.9912e+06
 chakwal,bench_traffic_start_ns,25118.3
-chakwal,cell_area_um2,586233
+chakwal,cell_area_um2,598035
 chakwal,core_area_um2,3.86413e+06
 chakwal,die_area_um2,7.33056e+06
-chakwal,excepted_endpoints,12548
+chakwal,excepted_endpoints,12616
 chakwal,exceptions,11
-chakwal,hold_slack_ns,0.123009
+chakwal,hold_slack_ns,0.113722
 chakwal,max_delays_ns,48.695
 chakwal,period_ns,8.695
-chakwal,power_mw,56.1666
+chakwal,power_mw,56.2341
 chakwal,setup_slack_ns,0
 chakwal,synth_cells,20688
-chakwal,timed_endpoints,43641
-chakwal,wire_length_um,2.4254e+06
+chakwal,timed_endpoints,43811
+chakwal,wire_length_um,2.43673e+06
