@@ -7,7 +7,9 @@ it and reported only faults they could show. A second review of the corrected
 plan found cases R2-1 to R2-6, whose fixes are made in the RTL. Row CG-1
 records the hazard of the clock gates added after release 1.0 and how it is
 closed, and rows H-1 to H-3 the clocking and scan changes of release 1.1
-that removed the causes of its hold repair.
+that removed the causes of its hold repair. Rows RP-1 to RP-7 give the cases
+that the replay flag of release 1.2 must not get wrong, since it changes the
+routing rules.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +270,70 @@ that removed the causes of its hold repair.
        ECO stage puts back only those whose place no new cell or diode took.
      - ECO log. Sign-off DRC and routing checks, the kit's extra rules and
        the strict antenna deck on the release layout.
+   * - RP-1
+     - serious
+     - VCID 40 sends real-time frames 2 and 3 with a replayed frame of count
+       256 between them. Checked like any other frame, the replay is flagged
+       and counted as a gap and moves the expected count to 257, so real-time
+       frame 3 is flagged as well.
+     - Rule 3 is skipped for a frame with the replay flag. Its gap flag is
+       held low and the write of the expected count is disabled.
+     - ``replay`` (derandomized part)
+   * - RP-2
+     - serious
+     - A replayed frame is the first frame of VCID 40 after ``rst_n``. If it
+       set the valid bit and the expected count, the first real-time frame
+       would be compared with the replay's count and flagged.
+     - The flag disables the whole entry write, valid bit included.
+     - ``replay`` (part after ``rst_n``)
+   * - RP-3
+     - moderate
+     - Replayed frames of counts 1,280, 1,792 and 1,281 come between
+       real-time frames 0 and 1 of VCID 41. Checked against one another they
+       would count two gaps, and if any of them wrote the entry, real-time
+       frame 1 would be flagged.
+     - Replays are neither checked nor written, so each real-time frame is
+       compared with the last real-time frame of its VCID.
+     - ``replay`` (derandomized part)
+   * - RP-4
+     - serious
+     - A replayed frame arrives for buffer 3 while stopped stream 3 holds all
+       four of its slots. Rule 3 comes before rule 4, so a frame dropped for a
+       full buffer still writes its expected count and counts its gap. A
+       replay dropped there would move the count, and the next real-time
+       frame of the VCID would be flagged.
+     - The flag clears the gap count and the entry write whatever the store
+       decision is. ``DROP_FULL`` counts the replay as before.
+     - ``replay`` (part after ``rst_n``)
+   * - RP-5
+     - moderate
+     - The release 1.1 router decides at octet 4, before the flag arrives in
+       octet 5. Waiting for it adds one octet time, about 1.15 core cycles,
+       to the tag latency, which is the tightest budget of the chip.
+     - The router decides at octet 5. The bench's tag latency rises from
+       17.15 to 18.30 cycles against 21.45 at the pads of the RTL. Octet 5
+       of the pseudo-random sequence is ``0D``, so the flag bit is the same
+       before and after derandomization, and the test cannot show from which
+       of the two the router reads it.
+     - ``latency``, ``workload`` (``tag_latency_cycles``). ``replay`` with
+       derandomization on and off. The latency check with the east pad delay
+       was not run on release 1.2.
+   * - RP-6
+     - moderate
+     - A replayed frame is delivered in flywheel, with no marker found. A flag
+       taken from the synchronizer or left from the previous frame would be
+       wrong for it.
+     - The flag is read from octet 5 of the frame itself, like its VCID and
+       count, whatever its flywheel flag.
+     - ``replay`` (a replayed and a real-time flywheel frame in a row)
+   * - RP-7
+     - moderate
+     - A receive reset comes between a replayed frame of VCID 40 (count 768)
+       and its next real-time frame (count 6). The update register still
+       holds the replay's VCID and count, because it is loaded for every
+       header that passes the SCID and VCID checks. A write from it after the
+       reset would move the expected count to 769 and flag frame 6.
+     - The table is written only in the cycle after a real-time header, by an
+       enable that the flag clears. A receive reset keeps the table and
+       writes nothing to it.
+     - ``replay`` (receive reset in a frame of disabled VCID 45)

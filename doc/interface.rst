@@ -247,19 +247,30 @@ Frame routing
 The router reads the AOS primary header from the first six octets of the
 frame: version (2 bits), SCID (8 bits), VCID (6 bits), virtual channel frame
 count (24 bits) and signalling field (8 bits), most significant bit first.
-It applies these rules in order:
+The first bit of the signalling field is the replay flag. Once octet 5 has
+arrived, the router applies these rules in order:
 
 1. The SCID differs from ``SCID.scid``: dropped, ``DROP_SCID`` counts.
 2. ``CHANNEL_MAP[VCID].enable`` is clear, or its buffer is ``NUM_BUFFERS``
    or more: dropped, ``DROP_VCID`` counts.
-3. The frame count is compared with the expected count of the VCID. If the
-   VCID has seen a frame since ``rst_n`` and the counts differ, the count
-   gap flag is set and ``COUNT_GAPS`` counts. The expected count becomes the
-   frame count plus one, modulo 2^24, and the VCID is marked as seen.
+3. Only for a frame whose replay flag is clear: the frame count is compared
+   with the expected count of the VCID. If the VCID has seen a frame since
+   ``rst_n`` and the counts differ, the count gap flag is set and
+   ``COUNT_GAPS`` counts. The expected count becomes the frame count plus
+   one, modulo 2^24, and the VCID is marked as seen.
 4. All four slots of the buffer are occupied: dropped, ``DROP_FULL`` counts.
 5. Otherwise the frame is stored in a free slot of the buffer,
    ``FRAMES_STORED`` counts, and the buffer's stream is taken from
    ``STREAM_MAP`` at this moment.
+
+A frame with the replay flag set gets no count gap flag and is not counted
+in ``COUNT_GAPS``, and the expected count and seen mark of its VCID stay as
+they were, also when it is the first frame of the VCID since ``rst_n``. It
+is dropped, stored and counted by rules 1, 2, 4 and 5 like any other frame.
+The flag of a flywheel frame is read from its header, like its other fields.
+The other seven bits of the signalling field are not checked. Release 1.1
+and earlier ignore the signalling field, apply rule 3 to every frame and
+send tag bit 18 as zero.
 
 The version field is not checked. The map entry and the stream map are read
 once for each frame, at its header, so a write to either takes effect from
@@ -309,7 +320,9 @@ Frame octets are the derandomized octets 0 to 1,019, header included.
      - phase pattern
    * - 21:19
      - offset of the frame's marker (predicted, for a flywheel frame)
-   * - 18:16
+   * - 18
+     - replay flag of the header
+   * - 17:16
      - zero
    * - 15:0
      - frame sequence number: frames stored since ``rst_n``, modulo 2^16,

@@ -427,7 +427,7 @@ position. The phase pattern and the inversion are known only from the
 marker's sums, which arrive two cycles after header octets 0 and 1 have been
 sliced. The aligner therefore keeps the uncorrected aligned bits of these octets and
 corrects and derandomizes them when the decision arrives. They reach the
-router before its header check, which needs octet 4 first. Octets 4 and 5 are
+router before its header check, which needs octet 5 first. Octets 4 and 5 are
 not delayed, so the latency budget is unchanged (R2-2). Delaying the data
 instead would add two cycles and break the latency limit.
 
@@ -435,14 +435,23 @@ Frame router
 ~~~~~~~~~~~~
 
 The router applies the routing rules of the Chakwal-FSD interface in their
-stated order. The channel map entry and the expected count of the VCID are
-read together once, at the header. The expected counts are 64 entries of 24
-bits, each with a valid bit that ``rst_n`` clears and the first frame of the
-VCID that passes the SCID and VCID checks sets. A gap is flagged and counted
-only when the valid bit is set (R2-6). The expected count is updated for
-every frame that passes the SCID and VCID checks, also when the frame is then
-dropped for a full buffer. The buffer's stream is taken from ``STREAM_MAP``
-with the tag word and kept by the slot.
+stated order, as header octet 5 arrives, because the first bit of that octet
+is the replay flag. The channel map entry and the expected count of the VCID
+are read together once, as octet 2 arrives. The expected counts are 64
+entries of 24 bits, each with a valid bit that ``rst_n`` clears and the first
+real-time frame of the VCID that passes the SCID and VCID checks sets. A gap
+is flagged and counted only when the valid bit is set (R2-6) and the replay
+flag is clear. The expected count is written one cycle after the header for
+every real-time frame that passes the SCID and VCID checks, also when the
+frame is then dropped for a full buffer. The replay flag clears the enable of
+that write, so a replayed frame leaves the count and its valid bit as they
+were, whatever happens to the frame (RP-1 to RP-4). The flag is placed in tag
+bit 18. The buffer's stream is taken from ``STREAM_MAP`` with the tag word
+and kept by the slot.
+
+Release 1.1 applied the rules as octet 4 arrived. Waiting for octet 5 adds
+one octet time, about 1.15 core cycles, to the tag latency, which stays
+under the 22-cycle limit (RP-5).
 
 Frame buffers
 ~~~~~~~~~~~~~
@@ -675,9 +684,10 @@ that changes later than the window, for example just before the next rising
 edge, is taken one shift later by the latched chains.
 
 ``scan_en`` reaches the scan enable pins through a buffer tree from its pad,
-and the tester changes it at the rising edge. One delay cell at the pad,
-sized to the largest hold shortfall of those pins, serves all of them, since
-their setup is a whole shift period.
+and the tester changes it at the rising edge. Where those pins fall short
+of hold, a delay cell at the pad, sized to the largest shortfall, serves all
+of them, since their setup is a whole shift period. The release 1.1 layout
+needed one; the release 1.2 base needs none.
 
 Clock mux
 ~~~~~~~~~
@@ -1070,9 +1080,10 @@ hold slack at the fast corner exceeds sign-off's by at most 0.017 ns on the
 ends within 0.3 ns of slack, and by 0.008 ns for 99% of all ends.
 
 ``out_ready`` keeps a chain of four ``sg13g2_dlygate4sd3_1`` ahead of its
-capture register, and ``scan_en`` one delay cell at its pad (see Test
-structure). The ends are measured again once these cells are in, so the
-repair adds only what they leave missing. In ``shift`` the tester may change
+capture register, and ``scan_en`` gets delay cells at its pad where its
+measure asks for them (none in release 1.2, see Test structure). The ends
+are measured again once these cells are in, so the repair adds only what
+they leave missing. In ``shift`` the tester may change
 ``out_ready`` at the ``core_clk`` edge, while ``ready_q`` is clocked 1.1 ns
 (fast) and 2.5 ns (slow) down the tree, and every nanosecond of hold delay at
 the fast corner costs about 2.7 ns of the port's functional setup at the slow
