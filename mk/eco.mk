@@ -119,7 +119,7 @@ eco-path-timing:
 	    echo "== $$name" >> $(ECO_PATH_REPORT); \
 	    CORNER=$$corner MODE=func CORNER_LIBS="$$libs" ODB_FILE=$$results/6_final.odb SDC_FILE=$(FUNC_SDC) SPEF_FILE=$$spef \
 	      $(OPENROAD_EXE) -exit scripts/eco_path_timing.tcl > $(ECO_PATH_REPORT).log 2>&1 || { tail -5 $(ECO_PATH_REPORT).log; exit 2; }; \
-	    sed -n '/^corner /,$$p' $(ECO_PATH_REPORT).log >> $(ECO_PATH_REPORT); \
+	    sed -n '/^corner /,$$p' $(ECO_PATH_REPORT).log | grep -v '^\[' >> $(ECO_PATH_REPORT); \
 	  done; \
 	done
 	@cat $(ECO_PATH_REPORT)
