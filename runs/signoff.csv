@@ -16,3 +16,20 @@ chakwal,setup_slack_ns,0
 chakwal,synth_cells,20688
 chakwal,timed_endpoints,43811
 chakwal,wire_length_um,2.43673e+06
+chakwal-eco,bench_tag_latency_cycles,18.3
+chakwal-eco,bench_throughput_mbps,800
+chakwal-eco,bench_traffic_end_ns,1.9912e+06
+chakwal-eco,bench_traffic_start_ns,25118.3
+chakwal-eco,cell_area_um2,598035
+chakwal-eco,core_area_um2,3.86413e+06
+chakwal-eco,die_area_um2,7.33056e+06
+chakwal-eco,excepted_endpoints,12616
+chakwal-eco,exceptions,11
+chakwal-eco,hold_slack_ns,0.113895
+chakwal-eco,max_delays_ns,48.695
+chakwal-eco,period_ns,8.695
+chakwal-eco,power_mw,56.2094
+chakwal-eco,setup_slack_ns,0
+chakwal-eco,synth_cells,20639
+chakwal-eco,timed_endpoints,43811
+chakwal-eco,wire_length_um,2.44159e+06
