@@ -76,6 +76,10 @@ signoff-base:
 
 ifeq ($(SIGNOFF_NAME),chakwal_eco)
 SIGNOFF_HANDOFF := $(ECO_HANDOFF)
+
+# sign-off's frozen check starts from the base's hand-off database
+final: $(HANDOFF)/final.def $(HANDOFF)/final.odb
+
 SCAN_NETLIST := $(ECO_RESULTS)/6_final.v
 CHECK_RTL = $(ECO_SRC)/rtl/chakwal_pkg.sv $(filter-out %/chakwal_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 OWN_CHECKS += replay-final
