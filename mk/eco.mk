@@ -18,7 +18,7 @@ BASE_RESULTS := $(call variant_results,$(FINAL_VARIANT))
 .PHONY: eco-base-check eco-src eco-synth eco-replay signoff-base replay-final replay-final-bad eco-path-timing eco-wires eco-diff
 
 # everything that builds the base must equal the base commit's files
-ECO_OWN_FILES := doc runs README.md eco mk/eco.mk flow/eco_replay.tcl signoff/chakwal_eco.toml tools/replay.mk \
+ECO_OWN_FILES := doc runs README.md tools/README.rst eco mk/eco.mk flow/eco_replay.tcl signoff/chakwal_eco.toml tools/replay.mk \
   scripts/eco_path_timing.tcl scripts/net_wire_lengths.py
 
 eco-base-check:
