@@ -602,6 +602,10 @@ Chakwal-FSD interface states.
    * - total
      - 20.85
 
+Release 1.2 applies the routing rules as header octet 5 arrives, one octet
+later than before, and the bench's figure rose from 17.15 to 18.30 cycles,
+19.51 with the east pad delay (release 1.2 run).
+
 The margin is 1.15 cycles (10.0 ns). This is the tightest budget in the chip,
 and no stage may be added on this path without removing one. The bench
 measures the figure at the pads of the RTL, where the pads have no delay, so
@@ -1102,6 +1106,31 @@ between ``VDD`` and ``VSS`` at the typical corner (3.56 nF at the slow one),
 with 83 uW of leakage at the typical corner and 21 uW at the slow one, from
 the kit's netlists and Liberty (``make decap-figures``).
 
+Spare cells and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the layout carries 391 spare cells, about 2% of the logic
+cells, in 17 clusters of the same 23-cell kit: inverters and buffers in the
+drive strengths that repair uses, NAND2, NOR2, AND2, OR2, XOR2, a 2:1
+multiplexer, a hold delay cell, two scan flops and their tie cells. The
+clusters are shared out among the west field, the channels, the east field
+and the SPI and reset logic in proportion to the logic placed there, and
+placed after global placement clear of the bank keep-outs and the
+``core_clk`` trunk (``flow/spares.tcl``). Combinational spares have their
+inputs tied and their outputs open and are ``dont_touch``. The spare flops
+are on the ungated ``core_clk`` tree and the core reset, with D tied low,
+and sit in the scan chains, so that a flop put to use is already clocked and
+tested. The integration notes list the spares by type and region.
+
+A functional change to a signed-off layout is made in the metal layers
+alone. The RTL, model and bench change is a patch in ``eco/`` that make
+applies to a copy, and a script on the base's final database connects
+spares and moves pins by query, then reroutes only the nets whose pins
+changed. Its own sign-off configuration holds the same limits and a
+``[frozen]`` table that keeps the base layers, placement, pins, pin order,
+outline and clock tree. Release 1.2's replay flag is made so from nine
+spares (run record "Replay flag as a metal-only ECO").
+
 Verification
 ------------
 
@@ -1166,9 +1195,9 @@ Targets
      - ``core_clk`` at 115 MHz, slow corner 1.08 V 125 C, hold also at the
        fast corner
      - sign-off timing, modes ``func`` and ``shift``
-     - functional mode: worst setup +0.185 ns (``out_ready``),
-       ``core_clk`` register paths +1.386 ns, scan inputs +2.53 ns; worst
-       hold +0.123 ns (release 1.1 run). In ``shift`` the scan-in latches
+     - functional mode: worst setup +0.744 ns (``out_ready``),
+       ``core_clk`` register paths +1.705 ns, scan inputs +2.52 ns; worst
+       hold +0.114 ns (release 1.2 run). In ``shift`` the scan-in latches
        borrow time and read zero slack at their inputs
    * - port budgets
      - as in Port budgets
@@ -1177,7 +1206,8 @@ Targets
    * - scan
      - 16 chains shifting at 25 MHz
      - sign-off timing, mode ``shift``, and the scan shift simulation
-     - 16 chains of 111 to 383 flops; shift mode met at every corner
+     - 16 chains of 111 to 385 flops, spare flops included; shift mode met
+       at every corner
    * - pinout and outline
      - as in Floorplan
      - floorplan check in CI
@@ -1189,27 +1219,28 @@ Targets
    * - tag latency
      - at most 22 core cycles
      - ``latency``, ``workload`` and the latency check
-     - 17.15 cycles in the bench, 18.40 with the east pad delay
+     - 18.30 cycles in the bench, 19.51 with the east pad delay (release
+       1.2 run; the router waits for octet 5)
    * - utilization
      - 52% at RTL freeze
      - floorplan check in CI
-     - 52.4% placed, 54.0% routed (release 1.1 run)
+     - 52.5% placed, 54.3% routed (release 1.2 run, spare cells included)
    * - IR drop
      - 2% per rail at 1.25 times the peak workload, so 1.6% at the
        workload's power
      - sign-off power grid and IR drop
-     - 0.30% (VDD), 0.28% (VSS) (release 1.1 run)
+     - 0.34% (VDD), 0.33% (VSS) (release 1.2 run)
    * - current density
      - 60% of the LEF limit at 1.25 times the peak workload, pad
        connections included, so 48% at the workload's power
      - current-density check
-     - worst 21.2% of the LEF limit (Metal1 rail of VDD); pad connections
-       at most 1.6% at 1.25 times (release 1.1 run)
+     - worst 22.1% of the LEF limit (Metal1 rail of VSS); pad connections
+       at most 1.6% at 1.25 times (release 1.2 run)
    * - clock trunk
      - double width and spacing from the pad through the first buffer levels
      - clock trunk check
      - the four nets from the pad to the first branching net on the rule,
-       pin tapers aside (release 1.1 run)
+       pin tapers aside (release 1.2 run)
    * - routing layers
      - signals Metal1 to Metal5, supply on Metal5, TopMetal1 and TopMetal2
      - floorplan check in CI
@@ -1221,8 +1252,9 @@ Targets
    * - cells
      - about 20,500 planned, corrected from 31,000 at the first synthesis
      - first synthesis
-     - 19,652 logic cells at ten buffers (release 1.1, with 115 more clock
-       gates than at RTL freeze)
+     - 19,652 logic cells at ten buffers in the base (115 more clock gates
+       than at RTL freeze), 19,575 in the new RTL of release 1.2, whose
+       layout keeps the base's cells and its 391 spares
 
 References
 ----------
