@@ -180,3 +180,102 @@ record of each run is in the file named in the first column.
      - 0
      - 0
      - 586,233
+   * - ``spares``, trial
+     - working tree after ``15bb650``, spare script
+     - flow through the hold ECO with 391 spare cells in 17 clusters; router 0 violations, 0 overflow
+     - +1.65 (flow extraction)
+     - 0
+     - 0 ends under the 0.13 ns margin (flow extraction)
+     - 0
+     - 0 (router)
+     -
+   * - ``out_ready``, trial
+     - working tree after ``15bb650``, hold ECO measuring again after the chains
+     - routed, sign-off timing alone: ``out_ready`` setup +0.576 ns (func, slow)
+     - +0.576 (func, ``out_ready``)
+     - 0
+     - +0.121 (shift, fast, ``ready_q[0]``)
+     - 0
+     - 0 (router)
+     -
+   * - ``eco_trial``
+     - release 1.1 layout with the patch applied by ``flow/eco_replay.tcl``, no routing
+     - netlist of the patched database against the new RTL's synthesized netlist; first not equivalent (``count_gap``, tag bit 24), then equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``base_first``
+     - ``48936b1``, release 1.2 base
+     - whole sign-off, 29 checks pass; record fails (cell area and excepted endpoints moved with the spares); own checks pass
+     - +0.744 (func, ``out_ready``); ``core_clk`` +1.718; 0 in shift (scan-in latches borrow)
+     - 0
+     - +0.114 (func and shift, fast)
+     - 0
+     - 0
+     - 598,035
+   * - ``base_record``
+     - ``48936b1``, the build inputs of ``b42af13``
+     - whole sign-off with ``--record``, ``SIGNOFF PASS``, 29 checks pass, figures recorded
+     - +0.744 (func, ``out_ready``); ``core_clk`` +1.718
+     - 0
+     - +0.114 (func and shift, fast)
+     - 0
+     - 0
+     - 598,035
+   * - ``eco_first``
+     - base layout with ``flow/eco_replay.tcl``, before the fanout rule
+     - whole sign-off of ``signoff/chakwal_eco.toml``, 29 checks pass; electrical (one pin at fanout 9) and record (no rows yet) fail
+     - +0.744 (func, ``out_ready``)
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 598,035
+   * - ``eco_replay``
+     - ``10a0553``, release 1.2 ECO
+     - whole sign-off with ``--record``, ``SIGNOFF PASS``, 30 checks pass (frozen, equiv and rtl against the new RTL included), own checks pass, figures recorded
+     - +0.744 (func, ``out_ready``); ``core_clk`` +1.705
+     - 0
+     - +0.114 (func and shift, fast)
+     - 0
+     - 0
+     - 598,035
+   * - ``extra_decks``, release 1.2
+     - base layout (DEF ``6bb01def23f6``) and ECO'd layout
+     - the kit's extra DRC rules and the strict antenna deck on copies of both hand-off layouts
+     -
+     -
+     -
+     -
+     - 0 on both; strict antenna 0 on both
+     -
+   * - ``release_1_2_base``
+     - ``b42af13``, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``, ``SIGNOFF PASS``, 30 checks pass, own checks pass
+     - +0.744 (func, ``out_ready``); ``core_clk`` +1.718; 0 in shift (scan-in latches borrow)
+     - 0
+     - +0.114 (func and shift, fast)
+     - 0
+     - 0
+     - 598,035
+   * - ``release_1_2``, first attempt
+     - ``9319a10``, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``: ``SIGNOFF FAIL``, 29 checks pass; frozen finds no base database in the clone (``build/chakwal/final.odb``, which only the base's own runs had built), and the goals on the frozen figures have nothing to judge; own checks pass
+     - +0.744 (func, ``out_ready``); ``core_clk`` +1.705
+     - 0
+     - +0.114 (func and shift, fast)
+     - 0
+     - 0
+     - 598,035
+   * - ``release_1_2``, second attempt
+     - ``cb98dfa``, clean clone
+     - stopped after 98 s at the base-commit check, which counted the tools' notes as a base file
+     -
+     -
+     -
+     -
+     -
+     -

@@ -112,3 +112,21 @@ run:
 
 The extra rules took 40 minutes here against 95 before, with the same deck;
 the time follows the machine's load.
+
+Release 1.2
+-----------
+
+The release 1.2 base adds 391 spare cells, and its ECO reroutes 92 nets on
+Metal2 to Metal5 with seven antenna jumpers from the global router. Both
+decks ran on copies of both hand-off layouts, built in the working tree at
+the release's build inputs: the base (DEF sha256 ``6bb01def23f6``, the
+release run's too) with ``SIGNOFF_NAME=chakwal DECKS=build/decks_base``, and
+the ECO'd layout (DEF ``1a9db702b15e``) with ``SIGNOFF_NAME=chakwal_eco
+DECKS=build/decks_eco``, beside two whole sign-off runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2046 s          (base, make extra-rules)
+   markers: PASS, 0 in 31 rules of build/decks_base/chakwal.lyrdb   (base, make strict-antenna)
+   PASS  drc          3 of 3 items passed, 2645 s          (ECO, make extra-rules)
+   markers: PASS, 0 in 31 rules of build/decks_eco/chakwal.lyrdb    (ECO, make strict-antenna)
