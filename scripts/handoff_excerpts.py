@@ -24,10 +24,13 @@ def report(folder, check):
 
 
 def layout_of(data):
+    """The layout beside the signed-off GDS; a frozen check's start database is an input too."""
     inputs = data.get("inputs", {})
-    for name in sorted(inputs):
-        if name.endswith((".odb", ".def")):
-            return f"{name} (sha256 {inputs[name][:12]})"
+    folders = {name.rsplit("/", 1)[0] for name in inputs if name.endswith(".gds")}
+    layouts = [name for name in sorted(inputs) if name.endswith((".odb", ".def"))]
+    beside = [name for name in layouts if name.rsplit("/", 1)[0] in folders]
+    for name in beside or layouts:
+        return f"{name} (sha256 {inputs[name][:12]})"
     raise Missing("report.json names no layout among its inputs")
 
 
