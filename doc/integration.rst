@@ -16,8 +16,9 @@ release run can replace them.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the sign-off
-database and GDS that ``make final`` leaves in ``build/chakwal``. The LEF,
+``make views`` writes the views into ``build/views`` from the database and
+GDS of the hand-off that sign-off judges. In release 1.2 this is the ECO'd
+layout, which ``make final`` leaves in ``build/chakwal_eco``. The LEF,
 netlist, SPEF and SDC are written in the session that makes the slow
 Liberty.
 
@@ -27,7 +28,7 @@ Liberty.
    * - file
      - contents
    * - ``chakwal.gds``
-     - the die with seal ring and fill, a copy of ``build/chakwal/final.gds``
+     - the die with seal ring and fill, a copy of ``build/chakwal_eco/final.gds``
    * - ``chakwal.lef``
      - abstract of the die, with the pins described under Bond pads and pins
    * - ``chakwal_slow.lib``, ``chakwal_typ.lib``, ``chakwal_fast.lib``
@@ -50,8 +51,8 @@ fast model uses the banks' view at -55 C, the nearest that the kit gives to
 constraints in ``constraints/``, so the SPEF and the models are for
 integration and are not compared with sign-off by any check.
 
-``make views`` was run in the clone of the release run after it passed and
-wrote all ten files.
+``make views`` was run in the clone of the release run ``release_1_2`` after
+it passed and wrote every file of the table above from ``build/chakwal_eco``.
 
 Pads
 ----
@@ -172,7 +173,8 @@ coordinates (um).
 The west and east columns are packed at an 80 um pitch, with a 10 um filler on
 each side of every supply pad. The north and south rows are spread at a
 196 um pitch. The order is set in ``flow/pad_ring.tcl`` and the positions
-are those of ``build/chakwal/final.def``.
+are those of ``build/chakwal_eco/final.def``, which keeps the pads, pins and
+placement of the base layout.
 
 Bond pads and pins
 ~~~~~~~~~~~~~~~~~~
@@ -251,7 +253,7 @@ lands on the inner ``VSS`` ring through TopVia2 arrays. Each strap is drawn
 as three fingers of about 20 um, 3 um apart, because a top metal wider than
 30 um needs slits.
 
-.. list-table:: Supply results (``release_1_1``)
+.. list-table:: Supply results (``release_1_2``)
    :header-rows: 1
 
    * - figure
@@ -259,25 +261,25 @@ as three fingers of about 20 um, 3 um apart, because a top metal wider than
      - measured
    * - static IR drop, ``VDD``
      - 1.6% at the workload's power
-     - 0.30% (3.22 mV)
+     - 0.34% (3.70 mV)
    * - static IR drop, ``VSS``
      - 1.6% at the workload's power
-     - 0.28% (3.03 mV)
+     - 0.33% (3.57 mV)
    * - current density, worst segment
      - 48% of the LEF limit at the workload's power
-     - 21.2% (Metal1 rail of ``VDD``)
+     - 22.1% (Metal1 rail of ``VSS``)
    * - current density, worst via
      - 48% of the LEF limit at the workload's power
-     - 6.6% (Via1 of ``VSS``)
+     - 8.2% (Via1 of ``VDD``)
    * - current density, worst pad connection
      - 60% of the LEF limit at 1.25 times the workload's power
      - 1.6% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
    * - power at the workload
      - none
-     - 56.17 mW, of which 38.41 mW in the pads and 17.75 mW in the core
+     - 56.21 mW, of which 38.37 mW in the pads and 17.84 mW in the core
    * - decoupling capacitance between ``VDD`` and ``VSS``
      - none
-     - 3.74 nF at the typical corner (108,114 decap cells), 83 uW of leakage
+     - 3.71 nF at the typical corner (107,200 decap cells), 83 uW of leakage
        that the power figure leaves out
 
 The specification derives the limits at the workload's power from the
@@ -348,7 +350,7 @@ Port budgets
 
 The budgets are the constraints of the functional mode. Setup slack is the
 worst at the slow corner and hold slack the worst at the fast corner, from
-the release run ``release_1_1``.
+the release run ``release_1_2``.
 
 .. list-table::
    :header-rows: 1
@@ -361,43 +363,43 @@ the release run ``release_1_1``.
    * - ``sym_data[23:0]``, ``sym_valid``
      - ``sym_clk`` rising
      - input 4.5 / 0
-     - +3.431 (``sym_data[14]``)
-     - +0.130 (``sym_data[1]``)
+     - +3.422 (``sym_data[9]``)
+     - +0.132 (``sym_data[0]``)
    * - ``sym_data[15:0]`` into the scan-in latches and the ``spi_sck`` chain head
      - none, 8.695 ns from the pad
      - 
-     - +2.530 (``sym_data[0]``)
+     - +2.522 (``sym_data[0]``)
      - not checked in this mode
    * - ``out_ready[3:0]``
      - ``out_clk`` rising
      - input 8.0 / 0
-     - +0.185 (``out_ready[3]``)
-     - +3.070 (``out_ready[0]``)
+     - +0.744 (``out_ready[2]``)
+     - +2.866 (``out_ready[0]``)
    * - ``out_data[15:0]``, ``out_valid``, ``out_sof``, ``out_err``,
        ``out_stream[1:0]``
      - ``out_clk`` rising
      - output 7.0 / 0
-     - +7.462 (``out_stream[1]``)
-     - +0.126 (``out_data[12]``)
+     - +7.529 (``out_data[8]``)
+     - +0.131 (``out_data[12]``)
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - input 40 / 0
-     - +57.852
+     - +57.771
      - +0.131
    * - ``spi_cs_n``
      - ``spi_sck`` rising, recovery and removal
      - input 40 / 0
-     - +4.854
-     - +0.941
+     - +5.721
+     - +0.554
    * - ``spi_miso``
      - ``spi_sck``, launched on the falling edge
      - output 40 / 0
-     - +2.900
-     - +52.262
+     - +2.651
+     - +52.348
    * - ``rst_n``
      - none, 8.695 ns to each reset input
      - 
-     - +3.845 (recovery of the SPI registers)
+     - +4.254 (recovery of the SPI registers)
      - not checked
    * - ``test_mode``, ``scan_en``
      - held low
@@ -408,12 +410,14 @@ the release run ``release_1_1``.
 The scan inputs share ``sym_data[15:0]``. Outside test mode ``scan_en``
 deselects the scan data pins, and these paths are held to one core period
 only so that they are bounded; 14 of them end at a scan-in latch (see Scan
-chains). The worst setup slack of the functional mode, +0.185 ns, is on
-``out_ready[3]``, whose capture register also needs five delay cells for
-hold in scan shift. In the same run the worst ``core_clk`` register path
-has +1.386 ns of setup (bank 6's BIST compare) and the worst functional hold
-is +0.123 ns, a ``core_clk`` register into a ``core_clk_div2`` register at
-the fast corner.
+chains). The worst setup slack of the functional mode, +0.744 ns, is on
+``out_ready[2]``. Each ``out_ready`` input reaches its capture register
+through four ``sg13g2_dlygate4sd3_1`` delay gates and one ``sg13g2_buf_1``
+that hold repair added at the pad, which give the register its hold in scan
+shift. In the same run the worst ``core_clk`` register path has +1.705 ns of
+setup (the router's ``write_buffer[0]`` into bank 5's address register) and
+the worst functional hold is +0.114 ns, bank 6's BIST data register into the
+bank's BIST data input at the fast corner.
 
 In scan shift (same run) every port has 10 ns each way against the pad clock
 of its interface (``sym_clk`` for the west inputs, ``core_clk`` for
@@ -421,10 +425,11 @@ of its interface (``sym_clk`` for the west inputs, ``core_clk`` for
 pins), and ``test_mode`` is held high. The scan inputs reach the scan-in
 latches while they are open, so the timer shows those latch inputs with
 zero setup slack and checks the time that they borrow on the step to the
-chain head. Apart from them the worst setup slack is +1.512 ns (``scan_en``
-into the ``spi_sck`` chain, slow) and the worst hold slack +0.127 ns (bank 5
-address, fast). ``out_ready`` keeps +0.278 ns of hold and ``scan_en`` +0.393 ns
-for the tester's minimum input delay of 0 ns.
+chain head. Apart from them the worst setup slack is +2.651 ns (``spi_miso``,
+slow), and ``scan_en`` into the ``spi_sck`` chain has +2.834 ns. The worst hold
+slack is +0.114 ns (bank 6's BIST data input, fast). ``out_ready`` keeps
++0.130 ns of hold and ``scan_en`` +0.133 ns for the tester's minimum input
+delay of 0 ns.
 
 Scan chains
 -----------
@@ -444,7 +449,7 @@ when the latch is closed, enters one shift later on these chains than on
 the ``sym_clk`` and ``spi_sck`` chains, so the tester must keep to the
 window.
 
-.. list-table:: Chains of the release layout (``scan_chains.txt``, checked by the scan shift run of ``release_1_1``)
+.. list-table:: Chains of the release layout (``scan_chains.txt``, checked by the scan shift run of ``release_1_2``)
    :header-rows: 1
 
    * - chain
@@ -459,37 +464,37 @@ window.
      - ``out_data[0]`` (7)
    * - 1
      - ``core_clk``
-     - 383
+     - 385
      - ``sym_data[1]`` (2)
      - ``out_data[1]`` (8)
    * - 2
      - ``core_clk``
-     - 382
+     - 385
      - ``sym_data[2]`` (3)
      - ``out_data[2]`` (9)
    * - 3
      - ``core_clk``
-     - 382
+     - 384
      - ``sym_data[3]`` (4)
      - ``out_data[3]`` (10)
    * - 4
      - ``core_clk``
-     - 382
+     - 385
      - ``sym_data[4]`` (5)
      - ``out_data[4]`` (11)
    * - 5
      - ``core_clk``
-     - 382
+     - 384
      - ``sym_data[5]`` (6)
      - ``out_data[5]`` (12)
    * - 6
      - ``core_clk``
-     - 382
+     - 385
      - ``sym_data[6]`` (9)
      - ``out_data[6]`` (13)
    * - 7
      - ``core_clk``
-     - 382
+     - 384
      - ``sym_data[7]`` (10)
      - ``out_data[7]`` (14)
    * - 8
@@ -499,42 +504,42 @@ window.
      - ``out_data[8]`` (18)
    * - 9
      - ``core_clk``
-     - 383
+     - 385
      - ``sym_data[9]`` (12)
      - ``out_data[9]`` (19)
    * - 10
      - ``core_clk``
-     - 382
+     - 385
      - ``sym_data[10]`` (13)
      - ``out_data[10]`` (20)
    * - 11
      - ``core_clk``
-     - 382
+     - 384
      - ``sym_data[11]`` (14)
      - ``out_data[11]`` (21)
    * - 12
      - ``core_clk``
-     - 382
+     - 385
      - ``sym_data[12]`` (19)
      - ``out_data[12]`` (22)
    * - 13
      - ``core_clk``
-     - 382
+     - 384
      - ``sym_data[13]`` (20)
      - ``out_data[13]`` (23)
    * - 14
      - ``core_clk``
-     - 382
+     - 385
      - ``sym_data[14]`` (21)
      - ``out_data[14]`` (24)
    * - 15
      - ``core_clk``
-     - 382
+     - 384
      - ``sym_data[15]`` (22)
      - ``out_data[15]`` (25)
 
-The chains hold 5,694 flops. The SRAMs are not in the chains and are tested
-by BIST.
+The chains hold 5,728 flops, 34 of them spare flops. The SRAMs are not in
+the chains and are tested by BIST.
 
 Test mode
 ~~~~~~~~~
@@ -546,7 +551,7 @@ Test mode
    comes from ``rst_n``, and ``spi_cs_n`` has no effect.
 3. Drive ``core_clk``, ``sym_clk`` and ``spi_sck`` with the same 25 MHz
    tester clock, in phase. ``out_clk`` then follows ``core_clk``.
-4. Set ``scan_en`` high and shift 383 cycles to load the longest chain.
+4. Set ``scan_en`` high and shift 385 cycles to load the longest chain.
    Inputs must settle within 10 ns of the rising edge, and the scan outputs
    are strobed in the last 10 ns before the next rising edge.
 5. Set ``scan_en`` low for one capture cycle at the same 25 MHz, then set it
@@ -555,7 +560,7 @@ Test mode
 Capture runs at the shift clock, so scan covers static faults only. The clock
 gates are open while ``scan_en`` is high and use their functional enable in
 capture. No pattern set is delivered. The scan shift simulation proves only
-that every chain shifts (``release_1_1``, 16 chains, 541 output bits as
+that every chain shifts (``release_1_2``, 16 chains, 535 output bits as
 shifted in).
 
 Memory BIST
@@ -576,7 +581,7 @@ started over SPI. Addresses are those of the Chakwal-FSD interface.
 5. The banks' contents are lost and every slot is free. Write ``CONTROL`` = 0
    to release the resets, after configuring if needed.
 
-In final-netlist simulation (``release_1_1``) every bank passes with good
+In final-netlist simulation (``release_1_2``) every bank passes with good
 memories, ``bist_pass`` is 1 and ``BIST_RESULT`` is 0. With a stuck bit in
 bank 3, bank 3 alone fails and ``BIST_RESULT`` reads ``00000008``.
 
@@ -611,8 +616,9 @@ The base layout carries 391 spare cells for later metal-only changes, about
 of 23 cells, spread over the standard-cell area in proportion to the logic
 around them. The flow adds them after global placement, before the scan
 chains are stitched, and detailed placement legalizes them with the other
-cells. The figures in this section are from a flow run of the release 1.2
-base layout through the ECO stage, ahead of its release run.
+cells. The figures in this section are those of the release 1.2 layout. The
+ECO of release 1.2 moves no cell, so they hold for the base and the ECO'd
+layout alike.
 
 Placement
 ~~~~~~~~~
@@ -636,36 +642,37 @@ cluster and for west clusters 5 to 7.
      - area
      - placed cells
      - clusters
-     - cluster centres in the routed layout (um)
+     - cluster centres in the final layout (um)
    * - ``west``
      - west of the bank column: symbol capture and FIFO, correlator, sync
        state machine, aligner and router
      - 14,855
      - 12
-     - (661, 811), (481, 864), (681, 926), (535, 1004), (697, 998),
-       (675, 1429), (719, 1603), (674, 1837), (519, 2319), (628, 2325),
-       (540, 2472), (630, 2686)
+     - (667, 811), (483, 863), (687, 927), (537, 1005), (702, 1002),
+       (678, 1430), (721, 1604), (680, 1839), (519, 2322), (634, 2326),
+       (543, 2474), (636, 2684)
    * - ``control``
      - 50 um bins of the west field in which most registers belong to the
        SPI, the register file or the reset synchronizers
      - 1,361
      - 1
-     - (492, 1726)
+     - (494, 1726)
    * - ``channel``
      - the width of the bank column: the channels with the bank write and
        read capture logic
      - 3,421
      - 3
-     - (1232, 1151), (1243, 1667), (1225, 2174)
+     - (1235, 1155), (1248, 1669), (1232, 2174)
    * - ``east``
      - east of the bank column: arbiter, read mux and east port
      - 1,892
      - 1
-     - (1743, 1680)
+     - (1746, 1681)
 
-Clusters are numbered from south to north within their region. After
-legalization each cluster spans at most 47 x 34 um. The nearest spare cell
-lies 76 um from the trunk wires and 88 um from a trunk buffer.
+Clusters are numbered from south to north within their region, and a
+cluster's centre is the mean of its 23 cell centres. After legalization each
+cluster spans at most 47 x 34 um. The nearest spare cell lies 88 um from a
+trunk buffer and 96 um from the trunk wires above the first branching net.
 
 Kit and connections
 ~~~~~~~~~~~~~~~~~~~
@@ -755,7 +762,7 @@ register. A change that uses a spare flop moves its D pin off the tie, and
 the flop keeps its place in the chain. The 34 spare flops lengthen the
 ``core_clk`` chains to 384 and 385 flops, 5,728 scan flops in all, so the
 longest chain then takes 385 shift cycles. The chain table under Scan chains
-is that of release 1.1, which has no spares.
+is that of release 1.2 and counts the spare flops.
 
 Spare instances are named ``spare_<region>_<cluster>_<type>_<index>``, for
 example ``spare_west_3_nand2_1_1``, and their tie nets
@@ -768,12 +775,66 @@ bank keep-out, when a spare input or a spare flop's D pin is not on a tie,
 or when a spare flop is missing from a ``core_clk`` chain of
 ``scan_chains.txt`` or is not on the ungated clock and the core reset.
 
+Spares in use
+~~~~~~~~~~~~~
+
+The ECO of release 1.2, which adds the replay flag, uses nine spares, all in
+the west field. The other 382 remain free. The change is recorded in the run
+record "Replay flag as a metal-only ECO".
+
+.. list-table:: Spares used by release 1.2
+   :header-rows: 1
+
+   * - instance
+     - use
+   * - ``spare_west_9_inv_1_0``
+     - complement of the router's ``octets[8]``
+   * - ``spare_west_9_inv_1_1``
+     - complement of the router's ``octets[9]``
+   * - ``spare_west_8_inv_1_1``
+     - complement of the router's ``octets[10]``
+   * - ``spare_west_8_inv_1_0``
+     - complement of the router's ``octets[6]``
+   * - ``spare_west_6_inv_1_0``, ``spare_west_6_nand2_1_0``
+     - octet-5 decode
+   * - ``spare_west_7_or2_1_0``
+     - gap flag
+   * - ``spare_west_7_nor2_1_0``
+     - count update enable
+   * - ``spare_west_7_mux2_1_0``
+     - tag bit 18
+
 Runs behind the figures
 -----------------------
 
-Every figure above comes from the release run, ``release_1_1``: ``make
-signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release commit,
-which builds the layout, runs sign-off with the release bars and then the
-own checks (``runs/release_1_1.rst``). Its short excerpts are in
-``runs/handoff``, written by ``make handoff-excerpts``. Pad and bond pad
-positions, pins and the grid are read from its ``build/chakwal/final.def``.
+Release 1.2 is the base layout with its spare cells (commit ``b42af13``) and
+the metal-only ECO on it that adds the replay flag (commit ``d7377ea``). The
+delivered chip is the ECO'd layout, and every figure above comes from its
+release run unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - result
+   * - ``release_1_2``
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+       ``d7377ea``, which builds the base from the base commit's files, the
+       ECO'd layout on it, judges that with the release bars and then runs
+       the own checks
+     - SIGNOFF PASS with 30 checks, own checks passed, 2,340 s
+   * - ``release_1_2_base``
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+       ``b42af13``, which judges the base layout alone
+     - SIGNOFF PASS with 30 checks, own checks passed, 2,699 s
+
+Two earlier attempts at ``release_1_2`` failed and are recorded with it: the
+first (``9319a10``) because the clone lacked the base's hand-off database
+that the frozen check starts from, and the second (``cb98dfa``) at the
+base-commit check.
+
+The short excerpts of ``release_1_2`` are written to ``runs/handoff`` by
+``make handoff-excerpts`` in its clone. Pad and bond pad positions, pins,
+the grid and the spare cells are read from its ``build/chakwal_eco/final.def``,
+and the decoupling figures come from ``make decap-figures`` on the same file.

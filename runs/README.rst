@@ -279,3 +279,21 @@ record of each run is in the file named in the first column.
      -
      -
      -
+   * - ``release_1_2``
+     - ``d7377ea``, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``: base from ``b42af13``'s files, the ECO on it; ``SIGNOFF PASS``, 31 checks pass (frozen, goals, equiv and rtl against the new RTL included), own checks pass
+     - +0.744 (func, ``out_ready``); ``core_clk`` +1.705; 0 in shift (scan-in latches borrow)
+     - 0
+     - +0.114 (func and shift, fast)
+     - 0
+     - 0
+     - 598,035
+   * - ``rebuild_1_1``, ``rebuild_1_0``
+     - ``a36b68f`` and ``db77c81``, clean clones
+     - ``make final``: the same DEF as each release run (``16244fd0f74b``, ``bdd3b8db9174``)
+     -
+     -
+     -
+     -
+     -
+     -
