@@ -19,7 +19,7 @@ BASE_RESULTS := $(call variant_results,$(FINAL_VARIANT))
 
 # everything that builds the base must equal the base commit's files
 ECO_OWN_FILES := doc runs README.md tools/README.rst eco mk/eco.mk flow/eco_replay.tcl signoff/chakwal_eco.toml tools/replay.mk \
-  scripts/eco_path_timing.tcl scripts/net_wire_lengths.py
+  scripts/eco_path_timing.tcl scripts/net_wire_lengths.py scripts/handoff_excerpts.py
 
 eco-base-check:
 	@git rev-parse --verify -q $(ECO_BASE_COMMIT)^{commit} > /dev/null || \
