@@ -66,7 +66,8 @@
       "+test=tx +seed=1",
       "+test=spi +seed=1",
       "+test=maps +seed=1",
-      "+test=bist +seed=1"
+      "+test=bist +seed=1",
+      "+test=replay +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

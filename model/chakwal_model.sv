@@ -649,6 +649,7 @@ package chakwal_model_pkg;
       bit [7:0] frame_scid;
       bit [5:0] vcid;
       bit [23:0] frame_count;
+      bit replay;
       bit gap;
       int buffer;
       model_frame frame;
@@ -656,9 +657,10 @@ package chakwal_model_pkg;
       frame_scid = {octets[0][5:0], octets[1][7:6]};
       vcid = octets[1][5:0];
       frame_count = {octets[2], octets[3], octets[4]};
+      replay = octets[5][7];
       if (verbose)
-        $display("model %0.1f: header scid %02h vcid %0d count %0d flywheel %0b", t, frame_scid, vcid,
-                 frame_count, frame_flywheel);
+        $display("model %0.1f: header scid %02h vcid %0d count %0d replay %0b flywheel %0b", t, frame_scid, vcid,
+                 frame_count, replay, frame_flywheel);
 
       if (routing_write_time > t - HEADER_GUARD_BEFORE && routing_write_time < t + HEADER_GUARD_AFTER) begin
         ambiguous++;
@@ -675,11 +677,14 @@ package chakwal_model_pkg;
       end
       buffer = channel_buffer[vcid];
 
-      gap = seen[vcid] && frame_count != expected_count[vcid];
+      // a replayed frame skips the count check
+      gap = !replay && seen[vcid] && frame_count != expected_count[vcid];
       if (gap)
         count(CNT_GAP);
-      expected_count[vcid] = frame_count + 24'd1;
-      seen[vcid] = 1;
+      if (!replay) begin
+        expected_count[vcid] = frame_count + 24'd1;
+        seen[vcid] = 1;
+      end
 
       if (occupied[buffer] >= SLOTS_PER_BUFFER) begin
         count(CNT_DROP_FULL);
@@ -691,7 +696,7 @@ package chakwal_model_pkg;
       frame.buffer = buffer;
       frame.stream = stream_of_buffer[buffer];
       frame.tag = {4'(buffer), 2'(frame.stream), frame_flywheel, gap, frame_inverted, frame_pattern,
-                   3'(frame_offset), 3'd0, 16'(stored_total)};
+                   3'(frame_offset), replay, 2'd0, 16'(stored_total)};
       frame.words[0] = frame.tag[31:16];
       frame.words[1] = frame.tag[15:0];
       frame.words[2] = {octets[0], octets[1]};

@@ -157,7 +157,7 @@ module frame_router
   end
 
   // the entry is read as octet 2 arrives, with the vcid of octet 1 in the
-  // low byte, so that octet 4 finds it registered.
+  // low byte, so that octet 5 finds it registered.
   wire lookup_take = octet_take & (octet_index == 10'd2);
   wire [5:0] lookup_vcid = octets[5:0];
 
@@ -187,11 +187,12 @@ module frame_router
     end
   end
 
-  // header rules at octet 4
-  wire header_take = octet_take & (octet_index == 10'd4);
-  wire [7:0] header_scid = octets[29:22];
-  wire [5:0] header_vcid = octets[21:16];
-  wire [23:0] header_count = {octets[15:0], octet_data};
+  // header rules at octet 5, whose first bit is the replay flag
+  wire header_take = octet_take & (octet_index == 10'd5);
+  wire [7:0] header_scid = octets[37:30];
+  wire [5:0] header_vcid = octets[29:24];
+  wire [23:0] header_count = octets[23:0];
+  wire header_replay = octet_data[7];
 
   logic buffer_valid;
   logic buffer_busy;
@@ -213,7 +214,7 @@ module frame_router
   wire scid_match = header_scid == scid;
   wire vcid_match = entry_enable & buffer_valid;
   wire header_pass = scid_match & vcid_match;
-  wire header_gap = entry_seen & (header_count != entry_expected);
+  wire header_gap = entry_seen & (header_count != entry_expected) & ~header_replay;
   wire header_store = header_pass & ~buffer_busy;
 
   logic [15:0] sequence_number;
@@ -226,7 +227,8 @@ module frame_router
     frame_inverted,
     frame_pattern,
     frame_offset,
-    3'b000,
+    header_replay,
+    2'b00,
     sequence_number
   };
 
@@ -265,12 +267,13 @@ module frame_router
     end
   end
 
-  // expected count update, written one cycle after the header
+  // expected count update, written one cycle after the header; a replayed
+  // frame leaves the expected count and the seen mark as they were
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= header_take & header_pass;
+      update_valid <= header_take & header_pass & ~header_replay;
     end
   end
 
@@ -339,7 +342,7 @@ module frame_router
     if (!rst_n) begin
       write_data <= '0;
     end else if (tag_take) begin
-      write_data <= {tag, octets[31:0]};
+      write_data <= {tag, octets[39:8]};
     end else begin
       write_data <= {octets, octet_data};
     end

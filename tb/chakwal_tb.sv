@@ -545,6 +545,11 @@ module chakwal_tb;
         expect_count(CNT_FILLED, 1);
         expect_count(CNT_STORED, 8);
       end
+      "replay": begin
+        expect_count(CNT_DROP_FULL, 1);
+        expect_count(CNT_GAP, 1);
+        expect_replays(2);
+      end
       "spi":
         if (model.stored_total == 0)
           board.fail("run did not produce its case: no frame stored after rst_n");
@@ -1168,6 +1173,97 @@ module chakwal_tb;
     spi_write(ADDR_CHANNEL_MAP + 8'd31, 32'h105);
   endtask
 
+  // replayed frames: skip the count check, leave the expected count and seen mark alone
+
+  function automatic cadu_settings replayed(int vcid, bit [23:0] frame_count);
+    cadu_settings settings;
+    settings = source.frame(6'(vcid), frame_count);
+    settings.replay = 1;
+    return settings;
+  endfunction
+
+  function automatic void expect_replays(int planned);
+    int flagged;
+    flagged = 0;
+    foreach (model.stored_frames[i])
+      if (model.stored_frames[i].tag[18])
+        flagged++;
+    if (flagged != planned)
+      board.fail($sformatf("run did not produce its case: %0d replayed frames stored, planned %0d", flagged, planned));
+  endfunction
+
+  task automatic run_replay();
+    cadu_settings settings;
+    longint start;
+    spi_write(ADDR_SCID, 32'h5A);
+    map_channel(40, 0);
+    map_channel(41, 1);
+
+    // derandomized: a replay between real-time frames, replays with gaps among
+    // themselves, a replayed and a real-time flywheel frame
+    lead_in(2, 40);
+    source.cadu(next_frame(40));
+    source.cadu(next_frame(41));
+    source.cadu(next_frame(40));
+    source.cadu(replayed(40, 24'h000100));
+    source.cadu(next_frame(40));
+    source.cadu(replayed(41, 24'h000500));
+    source.cadu(replayed(41, 24'h000700));
+    source.cadu(replayed(41, 24'h000501));
+    source.cadu(next_frame(41));
+    settings = replayed(40, 24'h000200);
+    settings.marker_errors = 6;
+    source.cadu(settings);
+    settings = next_frame(40);
+    settings.marker_errors = 6;
+    source.cadu(settings);
+    source.cadu(next_frame(40));
+
+    // receive reset in a frame of disabled VCID 45 between a replay and the
+    // next real-time frame, which search and check then reach
+    source.cadu(replayed(40, 24'h000300));
+    start = source.appended;
+    source.cadu(source.frame(45, 0));
+    source.cadu(source.frame(45, 1));
+    source.cadu(next_frame(40));
+    spi_write_at(octet_symbol(start, 300), ADDR_CONTROL, 32'h1);
+    spi_write(ADDR_CONTROL, 32'h0);
+    wait_drained(100.0);
+    board.report_waiting();
+    expect_count(CNT_FLYWHEEL, 2);
+    expect_count(CNT_GAP, 0);
+    expect_replays(6);
+    foreach (model.stored_frames[i])
+      if (model.stored_frames[i].tag[18] && model.stored_frames[i].words[3] == 16'h0002 &&
+          !model.stored_frames[i].tag[25])
+        board.fail("run did not produce its case: the replayed frame of count 000200 is not a flywheel frame");
+    check_counters();
+
+    // after rst_n, not derandomized: a replay as the first frame of its VCID,
+    // a real-time gap, and a replay dropped for a full buffer
+    chip_reset(6);
+    spi_write(ADDR_SCID, 32'h5A);
+    spi_write(ADDR_RX_CONFIG, 32'h0);
+    source.defaults.derandomize = 0;
+    map_channel(40, 0);
+    map_channel(42, 3);
+    ready_target[3] = 1'b0;
+    lead_in(5, 45);
+    source.cadu(replayed(40, 24'h000500));
+    source.cadu(next_frame(40));
+    vcid_count[40]++;
+    source.cadu(next_frame(40));
+    for (int n = 0; n < SLOTS_PER_BUFFER; n++)
+      source.cadu(next_frame(42));
+    start = source.appended;
+    source.cadu(replayed(42, 24'h000040));
+    source.gap(1000);
+    source.cadu(next_frame(42));
+    source.cadu(replayed(40, 24'h000000));
+    wait_symbol(octet_symbol(start, 100));
+    ready_target[3] = 1'b1;
+  endtask
+
   // scan outputs in test mode
 
   localparam real SHIFT_PERIOD = 40.0;
@@ -1296,6 +1392,7 @@ module chakwal_tb;
       "spi": run_spi();
       "maps": run_maps();
       "bist": run_bist();
+      "replay": run_replay();
       default: board.fail($sformatf("no run called %s", test_name));
     endcase
     finish_run();

@@ -42,6 +42,7 @@ package chakwal_tb_pkg;
     bit [7:0] scid;
     bit [5:0] vcid;
     bit [23:0] frame_count;
+    bit replay;
     bit pattern;
     bit inverted;
     bit derandomize;
@@ -84,6 +85,7 @@ package chakwal_tb_pkg;
       defaults.scid = 8'h5A;
       defaults.vcid = 0;
       defaults.frame_count = 0;
+      defaults.replay = 0;
       defaults.pattern = 0;
       defaults.inverted = 0;
       defaults.derandomize = 1;
@@ -226,6 +228,7 @@ package chakwal_tb_pkg;
           2: octet = settings.frame_count[23:16];
           3: octet = settings.frame_count[15:8];
           4: octet = settings.frame_count[7:0];
+          5: octet = {settings.replay, 7'(random.next())};
           default: octet = 8'(random.next());
         endcase
         if (settings.derandomize)
