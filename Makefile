@@ -150,9 +150,6 @@ $(HANDOFF)/synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# A metal-only ECO on this layout adds its own design, hand-off and sign-off configuration here, and
-# makes it the one that 'make signoff' builds and judges; SIGNOFF_NAME=chakwal judges this layout.
--include mk/eco.mk
 SIGNOFF_NAME ?= chakwal
 SIGNOFF_HANDOFF ?= $(HANDOFF)
 final: $(SIGNOFF_HANDOFF)/synth.v $(SIGNOFF_HANDOFF)/final.def $(SIGNOFF_HANDOFF)/final.odb $(SIGNOFF_HANDOFF)/final.gds
