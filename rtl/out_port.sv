@@ -48,9 +48,16 @@ module out_port (
   logic out_sof_q;
   logic out_err_q;
   logic [1:0] out_stream_q;
+  logic [3:0] ready_capture;
   logic [3:0] ready_q;
 
   wire launch = read_valid & ~tx_reset;
+
+  // Test mode blocks the ready pads, so in scan the capture registers take 0
+  // and the pads need no hold delay against the tester's core_clk. The
+  // registers are clocked late by the layout for setup against out_clk, and a
+  // second stage keeps that skew off the arbiter's paths.
+  wire [3:0] ready_pad = out_ready & {4{~test_mode}};
 
   always_ff @(posedge core_clk_div2 or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,6 +66,7 @@ module out_port (
       out_sof_q <= 1'b0;
       out_err_q <= 1'b0;
       out_stream_q <= '0;
+      ready_capture <= '0;
       ready_q <= '0;
     end else begin
       out_data_q <= read_data;
@@ -66,7 +74,8 @@ module out_port (
       out_sof_q <= launch & read_sof;
       out_err_q <= launch & read_err;
       out_stream_q <= read_stream;
-      ready_q <= out_ready;
+      ready_capture <= ready_pad;
+      ready_q <= ready_capture;
     end
   end
 
