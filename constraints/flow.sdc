@@ -1,4 +1,5 @@
-set core_period 8.695
+# The layout is built for the fast grade; the standard grade re-times the same database.
+set core_period 6.956
 set sym_period 10.0
 set spi_period 100.0
 set east_divided 1
