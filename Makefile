@@ -150,18 +150,26 @@ $(HANDOFF)/synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-SIGNOFF_NAME ?= chakwal
+# One layout serves both grades: the fast grade's configuration judges it at 143.75 MHz and the standard
+# grade's at 115 MHz. SIGNOFF_NAME picks the grade of a single run and of the own checks.
+GRADES := chakwal_fast chakwal
+SIGNOFF_NAME ?= chakwal_fast
 SIGNOFF_HANDOFF ?= $(HANDOFF)
 final: $(SIGNOFF_HANDOFF)/synth.v $(SIGNOFF_HANDOFF)/final.def $(SIGNOFF_HANDOFF)/final.odb $(SIGNOFF_HANDOFF)/final.gds
 
 # a whole sign-off run takes tens of minutes: its log is kept beside the report, and the own checks follow;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
+.PHONY: $(addprefix signoff-,$(GRADES))
 signoff: final
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
-	  status=$$?; tail -n 1 $(SIGNOFF_OUT).log; \
-	  $(MAKE) --no-print-directory own-checks SIGNOFF_NAME=$(SIGNOFF_NAME); checks=$$?; \
+	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(addprefix signoff-,$(GRADES))
+
+$(addprefix signoff-,$(GRADES)): signoff-%: final
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; \
+	  status=$$?; tail -n 1 build/signoff/$*.log; \
+	  $(MAKE) --no-print-directory own-checks SIGNOFF_NAME=$* > build/signoff/$*.checks.log 2>&1; checks=$$?; \
+	  tail -n 1 build/signoff/$*.checks.log; \
 	  test $$status -eq 0 -a $$checks -eq 0
 
 $(REPORTS)/%_summary.txt: $(RESULTS)/%.odb scripts/stage_summary.tcl

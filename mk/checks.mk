@@ -1,9 +1,11 @@
-CHECKS := build/checks
+CHECKS = build/checks/$(SIGNOFF_NAME)
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 
-# sign-off outputs and layouts
+# sign-off outputs and layouts, and the core period of the grade that the configuration judges
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
+GRADE_DESIGN = $(shell sed -n 's/^design = "\(.*\)"/\1/p' signoff/$(SIGNOFF_NAME).toml)
+CORE_PERIOD ?= $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(GRADE_DESIGN))
 IR_FOLDER ?= $(SIGNOFF_OUT)/ir
 LATENCY_REPORT ?= $(SIGNOFF_OUT)/report.json
 LATENCY_TIMING ?= $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/setup.rpt
@@ -115,6 +117,12 @@ check-latency-case check-latency-bad: check-latency-%:
 	@$(CHECKS_MAKE) check-latency LATENCY_TIMING=tests/cases/latency/setup.rpt \
 	  LATENCY_REPORT=tests/cases/latency/$(if $(filter case,$*),within,over).json
 
+# 21.3 cycles and the case's 5.35 ns pad delay pass at 8.695 ns but not at the fast grade's 6.956 ns
+BAD_CASES += check-latency-fast-bad
+.PHONY: check-latency-fast-bad
+check-latency-fast-bad:
+	@$(CHECKS_MAKE) check-latency LATENCY_TIMING=tests/cases/latency/setup.rpt LATENCY_REPORT=tests/cases/latency/fast_over.json
+
 # the floorplan check measures utilization already, so this target passes on its utilization line alone
 check-utilization: $(PLACED_DEF)
 	@mkdir -p $(CHECKS)
@@ -161,7 +169,9 @@ $(BIST_RUNS): bist-fault-%:
 	  { echo "bist fault: CANNOT RUN, no $(lastword $(bist_design_$(firstword $(subst -, ,$*))))"; exit 2; }
 	@printf '%s\n' $(CELL_MODELS) $(bist_design_$(firstword $(subst -, ,$*))) $(bist_memory_$(lastword $(subst -, ,$*))) \
 	  tests/bist_fault/bist_fault_tb.sv > $(CHECKS)/bist_fault/$*.f
-	@$(call logged,$(call BIST_FAULT_SIM,$(CHECKS)/bist_fault/$*.f),$(CHECKS)/bist_fault/$*.log)
+	@test -n "$(CORE_PERIOD)" || { echo "bist fault: CANNOT RUN, no core period for $(SIGNOFF_NAME)"; exit 2; }
+	@echo "core clock period $(CORE_PERIOD) ns"
+	@$(call logged,$(call BIST_FAULT_SIM,$(CHECKS)/bist_fault/$*.f) +period_ns=$(CORE_PERIOD),$(CHECKS)/bist_fault/$*.log)
 
 bist-fault-bad:
 	@$(CHECKS_MAKE) bist-fault-rtl-stuck BIST_FAULT=tests/cases/bist_fault/functional_port_fault.svh

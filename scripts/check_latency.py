@@ -7,10 +7,21 @@ import sys
 
 FIGURE = "bench_max_tag_latency_cycles"
 PRINTED = "tag_latency_cycles"
+PERIOD = "period_core_clk_ns"
 
 
 class CannotRun(Exception):
     pass
+
+
+def core_period(report):
+    """The core clock period of the grade that the sign-off run judged, and where it was read."""
+    if not report.is_file():
+        raise CannotRun(f"no sign-off report {report}, so the grade's core period is unknown")
+    figures = json.loads(report.read_text()).get("figures", {})
+    if PERIOD not in figures:
+        raise CannotRun(f"{report} gives no figures.{PERIOD}")
+    return float(figures[PERIOD]), f"{report}: figures.{PERIOD}"
 
 
 def bench_cycles(report, logs):
@@ -69,7 +80,6 @@ def main():
     parser.add_argument("--report", help="report.json (default: in --signoff)")
     parser.add_argument("--setup", help="setup paths (default: timing/func/slow_1p08V_125C/setup.rpt in --signoff)")
     parser.add_argument("--ports", default=r"out_(data|valid|sof|err|stream)\b", help="east outputs whose paths count")
-    parser.add_argument("--period", type=float, default=8.695, help="core clock period in ns")
     parser.add_argument("--limit", type=float, default=22.0, help="core cycles")
     args = parser.parse_args()
 
@@ -77,22 +87,24 @@ def main():
     report = pathlib.Path(args.report) if args.report else folder / "report.json"
     setup = pathlib.Path(args.setup) if args.setup else folder / "timing/func/slow_1p08V_125C/setup.rpt"
     try:
+        period, period_source = core_period(report)
         cycles, source = bench_cycles(report, folder / "bench")
         (delay, port, clock, read), count = clock_to_pad(setup, args.ports)
     except (CannotRun, OSError, ValueError, json.JSONDecodeError) as error:
         print(f"latency: CANNOT RUN: {error}")
         return 2
 
-    pad_cycles = delay / args.period
+    pad_cycles = delay / period
     total = cycles + pad_cycles
+    print(f"read: {period_source}")
     print(f"read: {source}")
     for line in read:
         print(f"read: {line}")
     print(f"{'item':<58} {'ns':>8} {'cycles':>8}")
-    print(f"{'bench tag latency at the RTL pads':<58} {cycles * args.period:8.3f} {cycles:8.3f}")
+    print(f"{'bench tag latency at the RTL pads':<58} {cycles * period:8.3f} {cycles:8.3f}")
     print(f"{'clock to pad, ' + port + ' against ' + clock + f' (worst of {count})':<58} {delay:8.3f} {pad_cycles:8.3f}")
-    print(f"{'total':<58} {total * args.period:8.3f} {total:8.3f}")
-    print(f"{'limit':<58} {args.limit * args.period:8.3f} {args.limit:8.3f}")
+    print(f"{'total':<58} {total * period:8.3f} {total:8.3f}")
+    print(f"{'limit':<58} {args.limit * period:8.3f} {args.limit:8.3f}")
     if total > args.limit:
         print(f"latency: FAIL, {total:.3f} core cycles from the header's last symbol to the tag word at the pads, over {args.limit:g}")
         return 1

@@ -26,7 +26,15 @@ module bist_fault_tb;
 
   `include "spi_host.svh"
 
-  always #4.3475 core_clk = ~core_clk;
+  // core period of the grade under test, the standard grade's by default
+  real core_period = 8.695;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("core clock period %.3f ns", core_period);
+  end
+
+  always #(core_period / 2) core_clk = ~core_clk;
   always #5.0 sym_clk = ~sym_clk;
 
   localparam logic [7:0] CONTROL = 8'h01;
