@@ -293,6 +293,33 @@ foreach row $bank_rows {
   utl::info FLW 934 "clock tree: $name fed from $tap; [join $figures {; }]"
 }
 
+# ready capture, clocked late
+# out_ready arrives 8.0 ns after out_clk leaves its pad, and the capture registers sit at the end of the
+# same divided clock without the pad's delay, which leaves them short of setup at 13.912 ns. Each takes
+# its clock through delay cells, added one at a time until its setup at slow reaches READY_SETUP_TARGET.
+# Test mode blocks the pads, so only the functional hold at fast gives up what setup gains.
+set ready_delay_cell sg13g2_dlygate4sd3_1
+set ready_registers [get_cells -hierarchical {u_core.u_out_port.ready_capture*}]
+if {[llength $ready_registers] != 4} {
+  utl::error FLW 935 "clock tree: [llength $ready_registers] ready capture registers found, 4 expected"
+}
+set index 0
+foreach register $ready_registers {
+  set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
+  set data_pin [get_pins -of_objects $register -filter "name == D"]
+  set cells 0
+  estimate_parasitics -placement
+  while {[corner_slack $data_pin slow max] < $::env(READY_SETUP_TARGET) && $cells < 4} {
+    insert_buffer -buffer_cell $ready_delay_cell -load_pins $clock_pin \
+      -buffer_name ready_clock_delay_$index -net_name ready_clock_$index
+    incr index
+    incr cells
+    estimate_parasitics -placement
+  }
+  utl::info FLW 936 [format "clock tree: %s clocked late through %d delay cells, setup %.3f ns at slow, hold %.3f ns at fast" \
+    [get_full_name $register] $cells [corner_slack $data_pin slow max] [corner_slack $data_pin fast min]]
+}
+
 # setup repair behind the tree
 source $::env(DESIGN_HOME)/flow/repair_setup.tcl
 repair_timing_helper

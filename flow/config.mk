@@ -72,9 +72,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -max_skew $(CTS_MAX_SKEW) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(FLOW_SDC)
-export FUNC_SDC = $(DESIGN_HOME)/constraints/func.sdc
+export FUNC_SDC = $(DESIGN_HOME)/constraints/func_fast.sdc
 export SHIFT_SDC = $(DESIGN_HOME)/constraints/shift.sdc
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/clock_tree.tcl
+# setup that the late-clocked ready capture registers must show at slow, on placement estimates
+export READY_SETUP_TARGET = 0.35
 
 # hold ECO on the routed database, on extracted parasitics in both modes at both corners
 export ECO_HOLD_MARGIN = 0.13
