@@ -148,37 +148,6 @@ proc net_terminals {block} {
   return $terminals
 }
 
-# In shift the tester may drive out_ready at the core_clk pad edge, while ready_q sits
-# about 1.1 ns (fast) and 2.5 ns (slow) down the core_clk tree. Four of the longest delay
-# gates add about 0.93 ns of hold delay at the fast corner and take 2.5 ns of functional
-# setup at the slow one; the repair below adds what the measure still asks.
-set delay_cell sg13g2_dlygate4sd3_1
-set chain_length 4
-
-# the core side of each out_ready pad and the pins it drives
-set targets {}
-foreach port [get_ports {out_ready[*]}] {
-  set port_net [[$block findBTerm [get_full_name $port]] getNet]
-  foreach term [$port_net getITerms] {
-    set pad_output [[$term getInst] findITerm p2c]
-    if {$pad_output eq "NULL" || [$pad_output getNet] eq "NULL"} {
-      continue
-    }
-    set net [$pad_output getNet]
-    set loads {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads $load
-      }
-    }
-    regexp {\[(\d+)\]} [get_full_name $port] -> bit
-    lappend targets [list eco_ready$bit $net $loads]
-  }
-}
-if {[llength $targets] != 4} {
-  utl::error FLW 960 "eco: [llength $targets] out_ready pad nets found, 4 expected"
-}
-
 # chain heads: the scan data pins behind the sym_data pads, directly or through a scan-in latch,
 # with the pin that carries each scan input's functional bound
 set heads {}
@@ -299,22 +268,18 @@ proc cell_count {block} {
 # The cells are placed, routed and extracted in passes, since an end's slack on the nets that a
 # pass has changed is known only once they are routed again.
 set cells_at_start [cell_count $block]
-set ready_terms {}
-foreach target $targets {
-  lappend ready_terms {*}[lindex $target 2]
-}
 set hold_added 0
 set head_terms [lmap head $heads {lindex $head 1}]
 set head_cells 0
 set held_back {}
-set chains_built 0
+set scan_enable_built 0
 for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   if {$pass > 1} {
     read_extracted eco_pass$pass
   }
   set missing [ends_missing $block $scenes $margin]
   utl::info FLW 973 "eco: pass $pass finds [dict size $missing] ends under the hold margin of $margin ns"
-  if {[dict size $missing] == 0 && $chains_built} {
+  if {[dict size $missing] == 0 && $scan_enable_built} {
     break
   }
   set terminals_before [net_terminals $block]
@@ -333,19 +298,8 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     dict set before [$inst getName] [$inst getPlacementStatus]
   }
 
-  # out_ready delay chains, in the first pass; the rounds below add what the measure still asks
-  if {!$chains_built} {
-    foreach target $targets {
-      lassign $target name net loads
-      set load_pins [lmap load $loads {sta::db_to_sta_pin $load}]
-      for {set index 0} {$index < $chain_length} {incr index} {
-        set cell [insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
-          -buffer_name ${name}_delay${index}_ -net_name ${name}_delay${index}_]
-        lappend ready_terms {*}[[sta::sta_to_db_inst $cell] getITerms]
-      }
-    }
-
-    # scan_en delay at its pad
+  # scan_en delay at its pad, in the first pass; the rounds below add what the measure still asks
+  if {!$scan_enable_built} {
     # In shift the tester drives scan_en at the core_clk pad edge, and the scan enable pins that it
     # reaches early miss hold by a few hundredths of a nanosecond. Its setup is a whole shift
     # period, so one delay at the pad, sized to the largest shortfall, serves every pin.
@@ -393,11 +347,10 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     }
     incr hold_added $scan_enable_cells
     utl::info FLW 977 "eco: $scan_enable_cells delay cells at the scan_en pad"
-    set chains_built 1
+    set scan_enable_built 1
 
-    # Measure again on top of the chains and the scan_en cell. The shortfalls above were taken
-    # without them, and gave each out_ready path a fifth long delay gate where about 0.08 ns was
-    # missing, and the scan enable pins 33 cells that the pad's cell already covered.
+    # Measure again on top of the scan_en cell. The shortfalls above were taken without it, and
+    # gave the scan enable pins 33 cells that the pad's cell already covered.
     set missing [ends_missing $block $scenes $margin]
   }
 
@@ -520,16 +473,6 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
         continue
       }
       set load_pins [lmap term $terms {sta::db_to_sta_pin $term}]
-      set ready 0
-      foreach term $terms {
-        if {$term in $ready_terms} {
-          set ready 1
-        }
-      }
-      if {$ready} {
-        insert_buffer -buffer_cell $chosen -load_pins $load_pins -buffer_name eco_ready_hold_ -net_name eco_ready_hold_
-        continue
-      }
       insert_buffer -buffer_cell $chosen -load_pins $load_pins -buffer_name eco_hold_ -net_name eco_hold_
       incr hold_added
       if {[llength [lsearch -all -inline -exact $head_terms [lindex $terms 0]]] > 0} {
@@ -623,7 +566,7 @@ foreach term $held_back {
   utl::warn FLW 972 "eco: [get_full_name $pin] keeps hold [format %.3f [pin_slack $pin shift_fast min]] ns (shift, fast), since delay would cost its setup"
 }
 set added [expr {[cell_count $block] - $cells_at_start}]
-utl::info FLW 963 "eco: $added cells added, [expr {$added - $hold_added}] in the out_ready chains and $hold_added for hold, $head_cells of them at the chain heads and $scan_enable_cells at the scan_en pad"
+utl::info FLW 963 "eco: $added cells added, $hold_added for hold, $head_cells of them at the chain heads and $scan_enable_cells at the scan_en pad"
 
 read_extracted eco_after
 report_worst after
