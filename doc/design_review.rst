@@ -337,3 +337,109 @@ routing rules.
        enable that the flag clears. A receive reset keeps the table and
        writes nothing to it.
      - ``replay`` (receive reset in a frame of disabled VCID 45)
+
+Release 2.0
+-----------
+
+Release 2.0 adds the fast grade at 143.75 MHz, built as one layout with the
+standard grade (Chakwal-FSD specification, Speed grades). Rows SG-1 to SG-6
+give the cases that the faster clock breaks or could break. Their slacks
+were measured on release 1.2's routed database timed at the fast grade's
+constraints, setup at the slow corner and hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - SG-1
+     - serious
+     - ``out_ready`` arrives 8.0 ns after ``out_clk`` and is captured
+       13.912 ns later. All four captures miss setup, by up to 2.734 ns,
+       of which the shift-mode hold cells at each pad take 2.66 ns. Without
+       them the path still misses by about 0.07 ns. In ``shift`` the same
+       path needs hold against a 0 ns input delay at the ``core_clk`` pad,
+       while the register is clocked 1.1 ns (fast) to 2.5 ns (slow) down
+       the tree, so delay in the data path cannot serve both modes.
+     - ``test_mode`` blocks the ready pads ahead of a new stage
+       ``ready_capture``, so the pad path is constant in ``shift``, needs
+       no hold and loses its delay cells. ``ready_capture`` is clocked about
+       0.58 ns (slow) and 0.24 ns (fast) late through one delay cell, and
+       ``ready_q`` behind it is clocked in step with the other east
+       registers, so the skew stays off the arbiter. The ready reaction
+       takes one more ``out_clk`` cycle, inside N = 3. Scan capture no
+       longer observes the pad inputs, whose stuck-at faults are left to
+       the functional test.
+     - Sign-off of the fast and standard configurations, setup and hold,
+       both modes. ``ready`` at 8.695 and 6.956 ns. The fast-grade run
+       record.
+   * - SG-2
+     - moderate
+     - The bank's access is 7.32 ns at the slow corner with derate and
+       uncertainty, over the 6.956 ns period, so a read needs about 0.4 ns
+       of bank clock lead, which the bank inputs give up. A lead chosen by
+       hold alone could leave the read side or the input side short. The
+       BIST compare of bank 6 (``expect_q`` to ``bist_fail``) has
+       +0.038 ns.
+     - No structural change. The read and input sums are +1.737 (bank 1)
+       to +3.255 ns, well above the +0.2 ns under which one would be needed.
+       The clock-tree hook keeps choosing each lead by measured hold with a
+       0.15 ns target, and the read sides keep +0.3 ns or more. The BIST
+       compare is synthesized and repaired at 6.956 ns.
+     - Sign-off of the fast and standard configurations, setup and hold.
+       Clock-tree log of each bank's lead. BIST with a faulty bank at each
+       grade's core period. The fast-grade run record.
+   * - SG-3
+     - moderate
+     - ``address_q[3]`` and ``address_q[0]`` of bank 5 miss setup from
+       ``u_router.write_buffer[0]`` by 0.034 and 0.018 ns. Three weak cells
+       drive long wires (an ``sg13g2_a22oi_1`` with 78 fF and a 1.03 ns
+       slew, an ``sg13g2_nand2b_2`` and an ``sg13g2_nor2_1`` of 0.86 to
+       0.88 ns each) in a netlist synthesized and repaired at 8.695 ns.
+     - Synthesis, placement repair and the hold ECO work against 6.956 ns.
+       No RTL change and no latency cost.
+     - Sign-off of the fast and standard configurations, setup and hold.
+       The fast-grade run record.
+   * - SG-4
+     - serious
+     - A step left at 8.695 ns sizes and repairs the netlist for the
+       standard grade, as SG-3 shows. A latency check with a fixed
+       8.695 ns passes 21.3 bench cycles and a 5.35 ns pad delay as 21.92
+       cycles, which are 22.07 at 6.956 ns. A BIST run at 8.695 ns does not
+       exercise the compare at the fast grade's period.
+     - Synthesis and every repair at 6.956 ns. The hold ECO times the fast
+       grade's functional and the shift constraints. Both grades'
+       functional constraints share one body and differ in the core period
+       alone. The latency check reads the period from the sign-off report
+       of the grade that it judges, and BIST runs at the grade's period.
+       ``make signoff`` builds the layout once and judges it in both
+       configurations, each with the project's checks.
+     - Latency check at each grade, with its bad case at the fast grade.
+       BIST with a faulty bank at each grade's core period. Sign-off of the
+       fast and standard configurations.
+   * - SG-5
+     - moderate
+     - The ``sym_clk`` steps and the east clock-to-pad delay are fixed in
+       nanoseconds. At 6.956 ns the bench reads 18.84 cycles (18.30 at
+       8.695 ns) and the 10.55 ns pad delay adds 1.52 cycles (1.21), about
+       20.36 of the 22 allowed. A stage added to the tag path would take
+       most of the rest.
+     - None needed. Nothing is added on the tag path, and the new ready
+       stage is not on it while the stream is idle and ready.
+     - Latency check at each grade, with its bad case at the fast grade.
+       ``latency`` and ``workload`` at both periods.
+   * - SG-6
+     - minor
+     - Every ``core_clk`` cycle loses 1.739 ns and every ``out_clk`` cycle
+       3.478 ns, which could break the correlator, the sync state machine,
+       the clock-gate enables or the paths between ``core_clk`` and
+       ``core_clk_div2``.
+     - None needed. Measured at +1.119 ns (correlator), +0.451 ns (sync
+       state machine), +0.369 ns (clock-gate enables), +4.405 ns (east
+       boundary registers) and +0.356 ns (``ready_q`` to the arbiter).
+     - Sign-off of the fast and standard configurations. The fast-grade
+       run record.

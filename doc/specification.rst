@@ -1058,7 +1058,9 @@ wire it was 0.89 ns at the fast corner instead of 0.34 ns.
 
 The read data then leave the bank earlier by the same lead, which their
 capture registers gain at the slow corner. The bank inputs give up as much
-setup, of which they keep more than 1.8 ns.
+setup, of which they keep more than 1.8 ns. The table holds the placement
+estimates of release 1.1, and the figures measured at the fast grade are
+given in Speed grades.
 
 Hold repair
 ~~~~~~~~~~~
@@ -1255,6 +1257,290 @@ Targets
      - 19,652 logic cells at ten buffers in the base (115 more clock gates
        than at RTL freeze), 19,575 in the new RTL of release 1.2, whose
        layout keeps the base's cells and its 391 spares
+
+Speed grades
+------------
+
+From release 2.0 the chip is made in two speed grades, which differ only in
+the core clock. The fast grade runs ``core_clk`` 1.25 times as fast as the
+standard grade. One layout serves both. It is built against the fast grade's
+constraints, and sign-off judges the same GDS at the clocks of each grade,
+in the configurations ``chakwal_fast`` and ``chakwal``. The symbol, SPI and
+scan shift clocks, the uncertainty and derates, the port budgets and board
+loads of Port budgets, the pinout and outline of Floorplan and the contract
+of the Chakwal-FSD interface are the same at both grades. The ready stop
+rule keeps N = 3, and the tag latency limit stays at 22 core cycles.
+
+.. list-table:: Clocks of the two grades
+   :header-rows: 1
+
+   * - clock
+     - standard grade
+     - fast grade
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - 6.956 ns (143.75 MHz)
+   * - ``core_clk_div2``, ``out_clk``
+     - 17.39 ns (57.5 MHz)
+     - 13.912 ns (71.875 MHz)
+   * - ``sym_clk``
+     - 10.0 ns (100 MHz)
+     - 10.0 ns (100 MHz)
+   * - ``spi_sck``
+     - 100 ns (10 MHz at most)
+     - 100 ns (10 MHz at most)
+   * - scan shift, each clock pad
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+   * - tag latency limit, 22 core cycles
+     - 191.3 ns
+     - 153.0 ns
+   * - ``core_clk`` edge to edge, less the setup uncertainty
+     - 8.435 ns
+     - 6.696 ns
+
+The fast grade takes 1.739 ns from each ``core_clk`` cycle and 3.478 ns from
+each ``out_clk`` cycle. The figures below were measured on release 1.2's
+routed database timed at the fast grade's constraints, in ``func``, with
+setup at the slow corner and hold at the fast corner (the fast-grade run
+record). Six of the 13,156 setup endpoints miss: the four ``out_ready``
+captures and two address bits of bank 5. Hold at the fast corner is
++0.114 ns or more on every path, and the electrical and clock checks pass.
+Each structure that the faster clock tightens is given below with its fix,
+and the paths that keep their margin follow them.
+
+Ready capture
+~~~~~~~~~~~~~
+
+``out_ready`` arrives 8.0 ns after ``out_clk`` leaves its pad and is
+captured at the next edge of ``core_clk_div2``. At the slow corner
+``out_clk`` reaches its pad 4.34 ns after the capture register's clock,
+common-path pessimism removed, and that time is lost to the budget.
+
+.. list-table:: Ready capture at the fast grade
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - budget at the slow corner
+     - 0.96 ns for the port and the input pad, which is 13.912 ns less 8.0 ns
+       of board delay, 4.34 ns of clock lag, 0.26 ns of uncertainty and
+       0.35 ns of setup (4.44 ns at the standard grade)
+   * - measured on release 1.2
+     - setup -2.718 to -2.734 ns on the four captures (``out_ready[2]``
+       worst), hold +2.866 ns
+   * - cause
+     - In ``shift`` the pad path is timed against the ``core_clk`` pad with a
+       0 ns minimum input delay, while the capture register is clocked
+       1.1 ns (fast) to 2.5 ns (slow) down the tree. Release 1.2 meets that
+       hold with four ``sg13g2_dlygate4sd3_1`` and an ``sg13g2_buf_1`` at
+       each pad, which take 2.66 ns of functional setup at the slow corner.
+       Without them the path still misses by about 0.07 ns, because the
+       port and the pad take 1.04 ns.
+   * - fix
+     - ``test_mode`` blocks the ready pads (``out_ready`` and not
+       ``test_mode``) ahead of a new capture stage, ``ready_capture``. In
+       ``shift``, where case analysis holds ``test_mode`` high, the pad path
+       is constant and needs no hold, and the delay cells at the pads are
+       left out. Each ``ready_capture`` register takes its clock through one
+       ``sg13g2_dlygate4sd3_1``, inserted after the tree by the clock-tree
+       hook, about 0.58 ns (slow) and 0.24 ns (fast) late. ``ready_q``, the
+       second stage, is clocked in step with the other east registers, which
+       keeps the skew off the arbiter's paths. Both sign-off configurations
+       list the late-clocked registers as registers clocked apart for pin
+       timing, with this reason.
+   * - hold cost at the fast corner
+     - 0.24 ns on the paths into ``ready_capture``. The pad path keeps more
+       than 1.5 ns in ``func`` (estimate from release 1.2's figures), and
+       the hold ECO repairs the scan step into
+       each register where it falls under the margin. The 16 delay cells
+       and four buffers at the pads are no longer needed.
+   * - latency cost
+     - one ``out_clk`` cycle more in the reaction to ``out_ready``, inside
+       N = 3. None on the tag word.
+
+Scan capture no longer observes the four ``out_ready`` pad inputs and the
+pad side of the blocking gates. Their stuck-at faults are left to the
+functional test. The ready registers themselves stay in the scan chains.
+
+Bank read and input
+~~~~~~~~~~~~~~~~~~~
+
+The bank's slow Liberty gives up to 6.73 ns from ``A_CLK`` to ``A_DOUT``.
+With the 5% late derate and the 260 ps uncertainty that is 7.32 ns, over the
+6.956 ns period, so a read captured in the next cycle needs about 0.4 ns of
+bank clock lead before the wire and the capture register's setup are
+counted. The lead moves slack between a bank's read side and its input side,
+so their sum decides. Below a sum of about +0.2 ns no lead leaves both sides
+a margin, and the bank would need a structural change.
+
+.. list-table:: Bank read and input at the fast grade
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - budget at the slow corner
+     - 6.696 ns on each side. The read side needs 7.06 ns of derated access,
+       so the lead must exceed 0.37 ns, and the input side has 6.696 ns
+       less the lead.
+   * - measured on release 1.2
+     - read sides +0.307 (bank 8) to +0.989 ns, input sides +0.802 to
+       +2.927 ns, sums +1.737 (bank 1) to +3.255 ns (bank 6)
+   * - cause
+     - the period is 1.739 ns shorter, while the access time and the lead
+       that hold sets stay as they were
+   * - fix
+     - none in the structure, because every sum is well above +0.2 ns. The
+       clock-tree hook keeps choosing each bank's lead by measured hold, with
+       ``BANK_HOLD_TARGET`` (0.15 ns) at both corners, as in Bank clocks, and
+       the read sides keep +0.3 ns or more.
+   * - hold cost at the fast corner
+     - none, the lead is set by hold as before
+   * - latency cost
+     - none
+
+Router to bank registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Router to bank registers at the fast grade
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - budget at the slow corner
+     - 6.696 ns edge to edge (8.435 ns at the standard grade)
+   * - measured on release 1.2
+     - -0.034 and -0.018 ns, ``address_q[3]`` and ``address_q[0]`` of bank 5
+       from ``u_router.write_buffer[0]``. Hold +0.594 ns.
+   * - cause
+     - Three weak cells drive long wires and take 2.59 ns: an
+       ``sg13g2_a22oi_1`` with 78 fF and a 1.03 ns slew, then an
+       ``sg13g2_nand2b_2`` and an ``sg13g2_nor2_1`` of 0.86 to 0.88 ns each.
+       The netlist was synthesized and repaired at 8.695 ns.
+   * - fix
+     - Synthesis, placement repair and the hold ECO all work against the
+       fast grade's 6.956 ns. The RTL is unchanged.
+   * - hold cost at the fast corner
+     - none
+   * - latency cost
+     - none
+
+BIST compare
+~~~~~~~~~~~~
+
+.. list-table:: BIST compare at the fast grade
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - budget at the slow corner
+     - 6.696 ns edge to edge (8.435 ns at the standard grade)
+   * - measured on release 1.2
+     - +0.038 ns in bank 6, ``expect_q`` to ``bist_fail``, then +0.667 ns in
+       bank 5. Hold +0.155 ns or more.
+   * - cause
+     - ``expect_q`` fans out to the 64-bit compare, which was synthesized
+       and repaired at 8.695 ns
+   * - fix
+     - synthesis and repair at 6.956 ns, as for the router to bank registers
+   * - hold cost at the fast corner
+     - none
+   * - latency cost
+     - none
+
+Tag latency
+~~~~~~~~~~~
+
+The steps on ``sym_clk`` and the east clock-to-pad delay are fixed in
+nanoseconds, so at the fast grade they take more core cycles. A ``sym_clk``
+period is 1.44 core cycles instead of 1.15.
+
+.. list-table:: Tag latency at each grade (bench at each period, clock-to-pad of release 1.2)
+   :header-rows: 1
+
+   * - item
+     - standard grade
+     - fast grade
+   * - limit
+     - 22 cycles (191.3 ns)
+     - 22 cycles (153.0 ns)
+   * - bench, at the RTL pads
+     - 18.30 cycles
+     - 18.84 cycles
+   * - east clock-to-pad, 10.55 ns at the slow corner
+     - 1.21 cycles
+     - 1.52 cycles
+   * - total
+     - 19.51 cycles
+     - 20.36 cycles
+   * - margin
+     - 2.49 cycles
+     - 1.64 cycles
+
+Nothing is added on the tag path. The new ready stage is not on it, because
+the tag word of an idle, ready stream does not wait for the ready registers.
+The latency check reads the core period of the grade that it judges.
+
+Paths that keep their margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These structures were measured on release 1.2 at the fast grade and need no
+change. Sign-off at the fast grade judges them on the new layout.
+
+.. list-table:: Other structures at the fast grade (release 1.2 layout)
+   :header-rows: 1
+
+   * - structure
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - correlator
+     - +1.119
+     - +0.132
+   * - sync state machine
+     - +0.451
+     - +0.146
+   * - aligner
+     - +3.251
+     - +0.158
+   * - router
+     - +0.638
+     - +0.131
+   * - stream arbiter
+     - +0.156
+     - +0.132
+   * - read data to the arbiter
+     - +0.566
+     - +0.336
+   * - ``ready_q`` to the arbiter's reserved registers
+     - +0.356
+     - +0.251
+   * - clock-gate enables
+     - +0.369
+     - +0.321
+   * - east boundary registers
+     - +4.405
+     - +0.126
+   * - register file
+     - +1.048
+     - +0.136
+   * - BIST controller
+     - +0.850
+     - +0.153
+
+Each step at the grade's period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout is built once, for the fast grade. Synthesis and every repair of
+the flow are constrained at 6.956 ns, and the hold ECO times the fast grade's
+functional constraints together with the shift constraints. The functional
+constraints of the two grades share one body and differ in the core period
+alone. The project's checks judge the grade of the sign-off run that they
+follow. The latency check reads the core period from that run's report
+(``period_core_clk_ns``) instead of a fixed 8.695 ns, and a bad case of
+21.3 cycles, which passes at 8.695 ns and fails at 6.956 ns, shows that it
+does. The BIST simulation with a faulty bank runs at the grade's core
+period. ``make signoff`` builds the layout once and runs the sign-off of both
+configurations, each followed by the project's checks.
 
 References
 ----------
