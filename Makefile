@@ -232,7 +232,7 @@ $(VIEWS)/chakwal.gds: $(SIGNOFF_HANDOFF)/final.gds
 
 $(VIEWS)/chakwal_%.lib: $(SIGNOFF_HANDOFF)/final.odb scripts/write_views.tcl $(CONSTRAINT_FILES)
 	@mkdir -p $(@D)
-	CORNER=$* CORNER_LIBS="$(VIEW_CORNER_LIBS_$*)" ODB_FILE=$< VIEWS=$(VIEWS) \
+	CORNER=$* CORNER_LIBS="$(VIEW_CORNER_LIBS_$*)" ODB_FILE=$< VIEWS=$(VIEWS) VIEW_SDC=constraints/func_fast.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS)/views_$*.log; false)
 

@@ -3,13 +3,22 @@ CI_OUT := build/ci
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/chakwal.toml
 
-.PHONY: ci ci-function ci-early
-ci: ci-function place check_floorplan ci-early equiv
-	@echo "ci: 5 passed, 0 failed"
+SIGNOFF_FAST_CONFIG := signoff/chakwal_fast.toml
+
+.PHONY: ci ci-function ci-function-fast ci-early ci-early-fast
+ci: ci-function ci-function-fast place check_floorplan ci-early ci-early-fast equiv
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# constraints and exceptions in both modes, on the placed design
+# the bench at the fast grade's core period
+ci-function-fast:
+	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench --out $(CI_OUT)/function_fast
+
+# constraints and exceptions in both modes at each grade, on the placed design
 ci-early: $(RESULTS)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(CI_OUT)/early
+
+ci-early-fast: $(RESULTS)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --early $< --out $(CI_OUT)/early_fast

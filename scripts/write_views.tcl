@@ -13,9 +13,9 @@ if {$corner eq "slow"} {
   write_spef $views/chakwal.spef
 }
 
-# functional timing; the board's driving cells would be counted into every arc
+# functional timing of the grade that the layout is built for; the board's driving cells would be counted into every arc
 set ::clock_tree_built 1
-source constraints/func.sdc
+source $::env(VIEW_SDC)
 set_input_transition 0.0 [all_inputs]
 write_timing_model -library_name chakwal_$corner $views/chakwal_$corner.lib
 
