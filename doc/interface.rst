@@ -42,7 +42,7 @@ Ports
      - out
      - east
      - 
-     - ``core_clk`` divided by two, 57.5 MHz
+     - ``core_clk`` divided by two, 57.5 MHz (71.875 MHz in the fast grade)
    * - ``out_data[15:0]``
      - out
      - east
@@ -97,7 +97,7 @@ Ports
      - in
      - north
      - 
-     - core clock, 115 MHz
+     - core clock, 115 MHz (143.75 MHz in the fast grade)
    * - ``rst_n``
      - in
      - north
@@ -114,8 +114,9 @@ Ports
      - static
      - low in operation; high shifts the scan chains
 
-``test_mode`` and ``scan_en`` are held low in operation. All outputs are
-driven at all times. While ``rst_n`` is low, ``out_clk``, ``out_valid``,
+``test_mode`` and ``scan_en`` are held low in operation. While ``test_mode``
+is high, ``out_ready`` is not observed and every stream counts as stopped.
+All outputs are driven at all times. While ``rst_n`` is low, ``out_clk``, ``out_valid``,
 ``out_sof``, ``out_err`` and ``spi_miso`` are low.
 
 Every output word is launched at a rising edge of ``out_clk`` and held
@@ -349,7 +350,7 @@ within a frame too.
 
 One stream alone carries the full input rate. With its stream idle and
 ready, the second tag word of a frame is launched at most 22 core cycles
-(191.3 ns) after the last symbol of the frame's header (octet 5) has been
+(191.3 ns, or 153.0 ns in the fast grade) after the last symbol of the frame's header (octet 5) has been
 presented at the west pads, counted from the ``sym_clk`` edge one period
 before the edge that captures it, with the east pad delay included.
 

@@ -1085,16 +1085,14 @@ difference between the two extractions. On the release layout the flow's
 hold slack at the fast corner exceeds sign-off's by at most 0.017 ns on the
 ends within 0.3 ns of slack, and by 0.008 ns for 99% of all ends.
 
-``out_ready`` keeps a chain of four ``sg13g2_dlygate4sd3_1`` ahead of its
-capture register, and ``scan_en`` gets delay cells at its pad where its
-measure asks for them (none in release 1.2, see Test structure). The ends
-are measured again once these cells are in, so the repair adds only what
-they leave missing. In ``shift`` the tester may change
-``out_ready`` at the ``core_clk`` edge, while ``ready_q`` is clocked 1.1 ns
-(fast) and 2.5 ns (slow) down the tree, and every nanosecond of hold delay at
-the fast corner costs about 2.7 ns of the port's functional setup at the slow
-corner. The chain leaves about 0.08 ns to repair at the fast corner, which
-one ``sg13g2_dlygate4sd1_1`` on each path covers.
+``scan_en`` gets delay cells at its pad where its measure asks for them (one
+on the release 2.0 layout, see Test structure). The ends are measured again
+once that cell is in, so the repair adds only what it leaves missing.
+``out_ready`` needs no hold delay. Test mode blocks the ready pads ahead of
+their capture registers, so in ``shift`` the pad path is constant (see Speed
+grades). Releases 1.0 to 1.2 put a chain of four ``sg13g2_dlygate4sd3_1`` and
+one more delay cell on each ``out_ready`` path for shift hold, at a cost of
+about 2.5 ns of functional setup.
 
 Decoupling fill
 ~~~~~~~~~~~~~~~
