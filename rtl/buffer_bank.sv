@@ -119,23 +119,33 @@ module buffer_bank (
   end
 
   // bist compare
+  // The compare is split into byte lanes registered beside the read data, so
+  // no path spans the bank's whole pin edge in one cycle.
   logic expect_delayed;
   logic expect_q;
   logic check_q;
+  logic check_lanes;
+  logic [7:0] lane_mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_delayed <= 1'b0;
       expect_q <= 1'b0;
       check_q <= 1'b0;
+      check_lanes <= 1'b0;
+      lane_mismatch <= '0;
       bist_fail <= 1'b0;
     end else begin
       expect_delayed <= bist_data_q;
       expect_q <= expect_delayed;
       check_q <= bist_enable_q & read_done;
+      check_lanes <= check_q;
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_mismatch[lane] <= read_data[8 * lane +: 8] != {8{expect_q}};
+      end
       if (bist_clear) begin
         bist_fail <= 1'b0;
-      end else if (check_q && read_data != {64{expect_q}}) begin
+      end else if (check_lanes && |lane_mismatch) begin
         bist_fail <= 1'b1;
       end
     end

@@ -20,8 +20,8 @@ module mbist_ctrl
   // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
-  // the last compare lands in the bank fail flags five cycles after the last read
-  localparam logic [2:0] DRAIN_CYCLES = 3'd6;
+  // the last compare lands in the bank fail flags six cycles after the last read
+  localparam logic [2:0] DRAIN_CYCLES = 3'd7;
 
   logic running;
   logic draining;
