@@ -29,7 +29,7 @@ SCAN_CHAINS ?= 16
 
 BIST_RUNS := bist-fault-rtl-good bist-fault-rtl-stuck bist-fault-netlist-good bist-fault-netlist-stuck \
   bist-fault-final-good bist-fault-final-stuck
-OWN_CHECKS := check-current-density check-clock-trunk check-latency check-utilization four-state bist-fault scan-shift
+OWN_CHECKS := check-current-density check-clock-trunk check-latency check-utilization check-floorplan-spares four-state bist-fault scan-shift
 GOOD_CASES := check-current-density-case check-clock-trunk-case check-latency-case scan-shift-case
 BAD_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -134,6 +134,14 @@ check-utilization: $(PLACED_DEF)
 
 check-utilization-bad:
 	@$(CHECKS_MAKE) check-utilization PLACED_DEF=tests/cases/utilization/sparse.def
+
+# the whole floorplan check on the placed layout, spare clusters and spare flops included
+check-floorplan-spares: $(PLACED_DEF)
+	@mkdir -p $(CHECKS)
+	@$(call logged,LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) openroad -threads 4 -no_init -no_splash -exit scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log)
+
+check-floorplan-spares-bad:
+	@$(CHECKS_MAKE) check-floorplan-spares PLACED_DEF=tests/cases/utilization/sparse.def
 
 # four-state reset simulation
 four_state_design_rtl = $(CHECK_RTL)
