@@ -1,21 +1,21 @@
 name,figure,value
-chakwal,bench_tag_latency_cycles,17.15
+chakwal,bench_tag_latency_cycles,18.3
 chakwal,bench_throughput_mbps,800
 chakwal,bench_traffic_end_ns,1.9912e+06
 chakwal,bench_traffic_start_ns,25118.3
-chakwal,cell_area_um2,598035
+chakwal,cell_area_um2,600742
 chakwal,core_area_um2,3.86413e+06
 chakwal,die_area_um2,7.33056e+06
-chakwal,excepted_endpoints,12616
+chakwal,excepted_endpoints,12804
 chakwal,exceptions,11
-chakwal,hold_slack_ns,0.113722
+chakwal,hold_slack_ns,0.125792
 chakwal,max_delays_ns,48.695
 chakwal,period_ns,8.695
-chakwal,power_mw,56.2341
+chakwal,power_mw,56.7955
 chakwal,setup_slack_ns,0
-chakwal,synth_cells,20688
-chakwal,timed_endpoints,43811
-chakwal,wire_length_um,2.43673e+06
+chakwal,synth_cells,20932
+chakwal,timed_endpoints,44465
+chakwal,wire_length_um,2.43931e+06
 chakwal-eco,bench_tag_latency_cycles,18.3
 chakwal-eco,bench_throughput_mbps,800
 chakwal-eco,bench_traffic_end_ns,1.9912e+06
@@ -33,3 +33,20 @@ chakwal-eco,setup_slack_ns,0
 chakwal-eco,synth_cells,20639
 chakwal-eco,timed_endpoints,43811
 chakwal-eco,wire_length_um,2.44159e+06
+chakwal_fast,bench_tag_latency_cycles,18.84
+chakwal_fast,bench_throughput_mbps,800
+chakwal_fast,bench_traffic_end_ns,1.9912e+06
+chakwal_fast,bench_traffic_start_ns,25118.3
+chakwal_fast,cell_area_um2,600742
+chakwal_fast,core_area_um2,3.86413e+06
+chakwal_fast,die_area_um2,7.33056e+06
+chakwal_fast,excepted_endpoints,12804
+chakwal_fast,exceptions,11
+chakwal_fast,hold_slack_ns,0.125792
+chakwal_fast,max_delays_ns,46.956
+chakwal_fast,period_ns,6.956
+chakwal_fast,power_mw,65.4588
+chakwal_fast,setup_slack_ns,0
+chakwal_fast,synth_cells,20932
+chakwal_fast,timed_endpoints,44465
+chakwal_fast,wire_length_um,2.43931e+06

@@ -50,10 +50,10 @@ name = ["u_pad_out_clk/pad", "g_pad_out_data*.u_pad/pad", "u_pad_out_valid/pad",
 reason = "the 10 pF board load is above the output pads' Liberty limit (2.6 pF slow, 4.5 pF typical, 9.7 pF fast) but inside their tables, which reach 30 pF"
 
 # out_ready arrives 8.0 ns after out_clk leaves its pad, so the first ready stage takes its clock
-# through a delay cell placed after the tree, for setup; the second stage is clocked in step
+# through delay cells placed after the tree, for setup; the second stage is clocked in step
 [[timing.offset]]
 name = ["u_core.u_out_port.ready_capture*"]
-reason = "the ready capture registers are clocked about 0.6 ns (slow) late for setup against out_ready at 13.912 ns; test mode blocks the pads ahead of them, and the second ready stage, clocked in step with the port's other registers, feeds the arbiter"
+reason = "the ready capture registers take their clock through two or three delay cells placed after the tree, for setup against out_ready at 13.912 ns; test mode blocks the pads ahead of them, and the second ready stage, clocked in step with the port's other registers, feeds the arbiter"
 
 # The banks' Liberty gives the read-data load limit as 6.4e-14 pF, which no wire can meet, so these
 # pins are held to the limit that the constraints set on them.
