@@ -9,6 +9,11 @@ pad outside it. The core runs at 1.2 V (1.08 V to 1.32 V) and the I/O ring at
 interface. These notes give what the package, the board and the tester need
 beyond it.
 
+From release 2.0 the die is made in two speed grades, which differ only
+in the core clock: the standard grade runs ``core_clk`` at 115 MHz and the
+fast grade at 143.75 MHz. One layout serves both. It is built against the
+fast grade's constraints and signed off at the clocks of each grade.
+
 Every measured figure names the run that gave it. The runs are listed under
 Runs behind the figures, and the figures are kept in the tables so that the
 release run can replace them.
@@ -17,10 +22,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the database and
-GDS of the hand-off that sign-off judges. In release 1.2 this is the ECO'd
-layout, which ``make final`` leaves in ``build/chakwal_eco``. The LEF,
-netlist, SPEF and SDC are written in the session that makes the slow
-Liberty.
+GDS of the hand-off that sign-off judges, the layout that ``make final``
+leaves in ``build/chakwal``. The LEF, netlist, SPEF and SDC are written in
+the session that makes the slow Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +32,7 @@ Liberty.
    * - file
      - contents
    * - ``chakwal.gds``
-     - the die with seal ring and fill, a copy of ``build/chakwal_eco/final.gds``
+     - the die with seal ring and fill, a copy of ``build/chakwal/final.gds``
    * - ``chakwal.lef``
      - abstract of the die, with the pins described under Bond pads and pins
    * - ``chakwal_slow.lib``, ``chakwal_typ.lib``, ``chakwal_fast.lib``
@@ -40,19 +44,23 @@ Liberty.
    * - ``chakwal.spef``
      - parasitics from the kit's extraction rules, which hold one model
    * - ``chakwal_func.sdc``
-     - the functional constraints as the timer read them
+     - the fast grade's functional constraints as the timer read them
    * - ``views_slow.log``, ``views_typ.log``, ``views_fast.log``
      - the log of each session
 
-The timing models and the SDC are written with a zero input transition on
-every input, so the board's driving cell is not counted into the arcs. The
-fast model uses the banks' view at -55 C, the nearest that the kit gives to
--40 C. Sign-off extracts its own parasitics at each corner and reads the
-constraints in ``constraints/``, so the SPEF and the models are for
+The timing models and the SDC are written with the fast grade's functional
+constraints, the grade that the layout is built for, so the SDC carries a
+6.956 ns ``core_clk``. A system of the standard grade sets ``core_clk`` to
+8.695 ns and ``core_clk_div2`` and ``out_clk`` to 17.39 ns in its own
+constraints. The models and the SDC are written with a zero input
+transition on every input, so the board's driving cell is not counted into
+the arcs. The fast model uses the banks' view at -55 C, the nearest that the
+kit gives to -40 C. Sign-off extracts its own parasitics at each corner and
+reads the constraints in ``constraints/``, so the SPEF and the models are for
 integration and are not compared with sign-off by any check.
 
-``make views`` was run in the clone of the release run ``release_1_2`` after
-it passed and wrote every file of the table above from ``build/chakwal_eco``.
+The views of release 2.0 have not been written yet. They are written in the
+clone of the release run once it passes.
 
 Pads
 ----
@@ -173,8 +181,8 @@ coordinates (um).
 The west and east columns are packed at an 80 um pitch, with a 10 um filler on
 each side of every supply pad. The north and south rows are spread at a
 196 um pitch. The order is set in ``flow/pad_ring.tcl`` and the positions
-are those of ``build/chakwal_eco/final.def``, which keeps the pads, pins and
-placement of the base layout.
+are those of ``build/chakwal/final.def``. Pinout and bond pads are the same as
+in release 1.2.
 
 Bond pads and pins
 ~~~~~~~~~~~~~~~~~~
@@ -253,38 +261,48 @@ lands on the inner ``VSS`` ring through TopVia2 arrays. Each strap is drawn
 as three fingers of about 20 um, 3 um apart, because a top metal wider than
 30 um needs slits.
 
-.. list-table:: Supply results (``release_1_2``)
+Each grade is judged at the power of its own workload, the bench's
+full-rate run at that grade's core clock.
+
+.. list-table:: Supply results (sign-off runs ``chakwal`` and ``chakwal_fast``)
    :header-rows: 1
 
    * - figure
      - limit
-     - measured
+     - standard grade
+     - fast grade
    * - static IR drop, ``VDD``
      - 1.6% at the workload's power
-     - 0.34% (3.70 mV)
+     - 0.29% (3.1 mV)
+     - 0.34% (3.65 mV)
    * - static IR drop, ``VSS``
      - 1.6% at the workload's power
-     - 0.33% (3.57 mV)
+     - 0.30% (3.24 mV)
+     - 0.36% (3.85 mV)
    * - current density, worst segment
      - 48% of the LEF limit at the workload's power
-     - 22.1% (Metal1 rail of ``VSS``)
+     - 21.2% (Metal1 rail of ``VSS``)
+     - 26.6% (Metal1 rail of ``VSS``)
    * - current density, worst via
      - 48% of the LEF limit at the workload's power
-     - 8.2% (Via1 of ``VDD``)
+     - 7.4% (Via1 of ``VSS``)
+     - 8.9% (Via1 of ``VSS``)
    * - current density, worst pad connection
      - 60% of the LEF limit at 1.25 times the workload's power
      - 1.6% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
+     - 1.8% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
    * - power at the workload
      - none
-     - 56.21 mW, of which 38.37 mW in the pads and 17.84 mW in the core
-   * - decoupling capacitance between ``VDD`` and ``VSS``
-     - none
-     - 3.71 nF at the typical corner (107,200 decap cells), 83 uW of leakage
-       that the power figure leaves out
+     - 56.80 mW, of which 38.36 mW in the pads and 18.44 mW in the core
+     - 65.46 mW, of which 43.96 mW in the pads and 21.50 mW in the core
 
 The specification derives the limits at the workload's power from the
 requirement at 1.25 times it. ``IOVDD`` and ``IOVSS`` feed no logic and are
 not analysed.
+
+The core rows hold 107,088 decap cells, 3.70 nF between ``VDD`` and ``VSS``
+at the typical corner with 82 uW of leakage that the power figures leave out
+(``make decap-figures`` on the layout's DEF).
 
 Clocks
 ------
@@ -294,32 +312,38 @@ Clocks
 
    * - clock
      - source
-     - period
+     - standard grade
+     - fast grade
      - in scan shift
      - relation
    * - ``core_clk``
      - north pad
      - 8.695 ns (115 MHz)
+     - 6.956 ns (143.75 MHz)
      - 40 ns
      - reference of the core
    * - ``core_clk_div2``
      - ``core_clk`` divided by two, defined at the output of
        ``u_core.u_out_port.u_clock_mux.u_mux``
      - 17.39 ns
+     - 13.912 ns
      - ``core_clk`` through the mux
      - synchronous to ``core_clk``, timed as ordinary paths
    * - ``out_clk``
      - east pad, forwarded from the same mux output
      - 17.39 ns
+     - 13.912 ns
      - ``core_clk`` through the mux
      - the east port budgets count from its edge at the pin
    * - ``sym_clk``
      - west pad
      - 10.0 ns (100 MHz)
+     - 10.0 ns (100 MHz)
      - 40 ns
      - asynchronous to ``core_clk``
    * - ``spi_sck``
      - south pad
+     - 100 ns (10 MHz at most)
      - 100 ns (10 MHz at most)
      - 40 ns
      - asynchronous to ``core_clk``, runs only during transfers
@@ -329,28 +353,119 @@ nets are derated by 5% early and late. The register paths between
 ``core_clk`` and the two asynchronous clocks are bounded to one core period
 without clock latency and have no hold check.
 
+The clock tree is the same at both grades. Its latency, the mean arrival of
+each clock at its registers in ``func`` from the pad edge, is:
+
+.. list-table:: Clock latency in ns (sign-off runs ``chakwal`` and ``chakwal_fast``)
+   :header-rows: 1
+
+   * - clock
+     - standard grade, slow
+     - standard grade, fast
+     - fast grade, slow
+     - fast grade, fast
+   * - ``core_clk``
+     - 2.639
+     - 1.144
+     - 2.639
+     - 1.144
+   * - ``core_clk_div2``
+     - 4.280
+     - 1.742
+     - 4.280
+     - 1.742
+   * - ``sym_clk``
+     - 1.474
+     - 0.626
+     - 1.474
+     - 0.626
+   * - ``spi_sck``
+     - 1.542
+     - 0.651
+     - 1.542
+     - 0.651
+
 The ``core_clk`` trunk, the pad net and the tree buffers below it down to
 the first net that branches (four nets), is routed at twice the width and
 twice the spacing of each layer. Sign-off checks the spacing of such a net
 against the technology LEF's rule, not against the doubled one, so the
 doubled spacing rests on the router and on the project's clock trunk check
-(``make check-clock-trunk``) alone. Each bank is clocked from its own
-buffer on a higher level of the tree, 0.27 to 0.41 ns (fast) and 0.71 to
-1.01 ns (slow) ahead of the registers that drive it, so that its inputs meet
-hold without delay cells; a model of the chip that takes the bank clocks in
-step with the registers misses hold at the bank inputs.
+(``make check-clock-trunk``) alone.
 
 ``core_clk`` must run whenever the chip is out of reset, because the SPI
 handshake, the counters and BIST all run on it. ``sym_clk`` may stop at any
 time, and a frame cut by its stop is completed with fill after the idle
 timeout. ``out_clk`` and the east data leave on the same edge.
 
+Bank clock lead
+~~~~~~~~~~~~~~~
+
+Each bank is clocked from its own buffer on a higher level of the tree, ahead
+of the registers that drive it, so that its inputs meet hold without delay
+cells. The clock-tree hook chooses each lead by measured hold and logs it
+(``FLW-0934`` in the clock-tree log of the layout). A model of the chip that
+takes the bank clocks in step with the registers misses hold at the bank
+inputs.
+
+.. list-table:: Lead of each bank clock over its input registers (clock-tree log of the layout)
+   :header-rows: 1
+
+   * - bank
+     - fed from
+     - lead, fast corner (ns)
+     - lead, slow corner (ns)
+   * - 0
+     - ``clknet_5_2_0__00667_``
+     - 0.228
+     - 0.739
+   * - 1
+     - ``clknet_5_2_0__00667_``
+     - 0.307
+     - 0.868
+   * - 2
+     - ``clknet_4_2_0__00667_``
+     - 0.497
+     - 1.220
+   * - 3
+     - ``clknet_4_2_0__00667_``
+     - 0.557
+     - 1.307
+   * - 4
+     - ``clknet_5_1_0__00667_``
+     - 0.409
+     - 1.053
+   * - 5
+     - ``clknet_5_0_0__00667_``
+     - 0.364
+     - 0.896
+   * - 6
+     - ``clknet_5_0_0__00667_``
+     - 0.409
+     - 1.051
+   * - 7
+     - ``clknet_6_0_0__00667_``
+     - 0.270
+     - 0.774
+   * - 8
+     - ``clknet_5_0_0__00667_``
+     - 0.386
+     - 0.993
+   * - 9
+     - ``clknet_5_0_0__00667_``
+     - 0.394
+     - 1.023
+
+The lead is the same at both grades. At the fast grade it leaves the bank
+reads +0.335 ns (bank 7) or more of setup at the slow corner, and +2.074 ns at
+the standard grade (sign-off runs ``chakwal_fast`` and ``chakwal``).
+
 Port budgets
 ------------
 
-The budgets are the constraints of the functional mode. Setup slack is the
-worst at the slow corner and hold slack the worst at the fast corner, from
-the release run ``release_1_2``.
+The budgets are the constraints of the functional mode and are the same at
+both grades. Setup slack is the worst at the slow corner and hold slack the
+worst at the fast corner, from the sign-off runs ``chakwal`` (standard grade)
+and ``chakwal_fast`` (fast grade).
 
 .. list-table::
    :header-rows: 1
@@ -358,51 +473,61 @@ the release run ``release_1_2``.
    * - ports
      - reference
      - delay max / min (ns)
-     - worst setup (ns)
-     - worst hold (ns)
+     - standard grade, setup / hold (ns)
+     - fast grade, setup / hold (ns)
+     - worst setup, worst hold
    * - ``sym_data[23:0]``, ``sym_valid``
      - ``sym_clk`` rising
      - input 4.5 / 0
-     - +3.422 (``sym_data[9]``)
-     - +0.132 (``sym_data[0]``)
+     - +3.380 / +0.131
+     - +3.380 / +0.131
+     - ``sym_data[2]``, ``sym_data[11]``
    * - ``sym_data[15:0]`` into the scan-in latches and the ``spi_sck`` chain head
-     - none, 8.695 ns from the pad
+     - none, one core period from the pad
      - 
-     - +2.522 (``sym_data[0]``)
-     - not checked in this mode
+     - +2.461 / not checked
+     - +0.722 / not checked
+     - ``sym_data[0]``
    * - ``out_ready[3:0]``
      - ``out_clk`` rising
      - input 8.0 / 0
-     - +0.744 (``out_ready[2]``)
-     - +2.866 (``out_ready[0]``)
+     - +4.163 / +1.494
+     - +0.685 / +1.494
+     - ``out_ready[0]``, ``out_ready[2]``
    * - ``out_data[15:0]``, ``out_valid``, ``out_sof``, ``out_err``,
        ``out_stream[1:0]``
      - ``out_clk`` rising
      - output 7.0 / 0
-     - +7.529 (``out_data[8]``)
-     - +0.131 (``out_data[12]``)
+     - +7.510 / +0.126
+     - +4.032 / +0.126
+     - ``out_valid``, ``out_data[2]``
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - input 40 / 0
-     - +57.771
-     - +0.131
+     - +57.904 / +0.130
+     - +57.904 / +0.130
+     - 
    * - ``spi_cs_n``
      - ``spi_sck`` rising, recovery and removal
      - input 40 / 0
-     - +5.721
-     - +0.554
+     - +7.154 / +0.766
+     - +7.154 / +0.766
+     - 
    * - ``spi_miso``
      - ``spi_sck``, launched on the falling edge
      - output 40 / 0
-     - +2.651
-     - +52.348
-   * - ``rst_n``
-     - none, 8.695 ns to each reset input
+     - +2.402 / +52.418
+     - +2.402 / +52.418
      - 
-     - +4.254 (recovery of the SPI registers)
-     - not checked
+   * - ``rst_n``
+     - none, one core period to each reset input
+     - 
+     - +6.284 / not checked
+     - +4.545 / not checked
+     - recovery of the SPI registers
    * - ``test_mode``, ``scan_en``
      - held low
+     - 
      - 
      - 
      - 
@@ -410,26 +535,74 @@ the release run ``release_1_2``.
 The scan inputs share ``sym_data[15:0]``. Outside test mode ``scan_en``
 deselects the scan data pins, and these paths are held to one core period
 only so that they are bounded; 14 of them end at a scan-in latch (see Scan
-chains). The worst setup slack of the functional mode, +0.744 ns, is on
-``out_ready[2]``. Each ``out_ready`` input reaches its capture register
-through four ``sg13g2_dlygate4sd3_1`` delay gates and one ``sg13g2_buf_1``
-that hold repair added at the pad, which give the register its hold in scan
-shift. In the same run the worst ``core_clk`` register path has +1.705 ns of
-setup (the router's ``write_buffer[0]`` into bank 5's address register) and
-the worst functional hold is +0.114 ns, bank 6's BIST data register into the
-bank's BIST data input at the fast corner.
+chains). The worst functional setup slack on a port is that of the
+``out_ready`` captures at the fast grade, +0.685 ns. Inside the core the
+worst functional setup slack is bank 7's read data, +2.074 ns at the
+standard grade and +0.335 ns at the fast grade, and the worst functional
+hold is +0.126 ns (``out_data[2]``, fast corner) at both grades.
 
-In scan shift (same run) every port has 10 ns each way against the pad clock
-of its interface (``sym_clk`` for the west inputs, ``core_clk`` for
-``out_ready``, ``scan_en`` and the east outputs, ``spi_sck`` for the SPI
-pins), and ``test_mode`` is held high. The scan inputs reach the scan-in
-latches while they are open, so the timer shows those latch inputs with
-zero setup slack and checks the time that they borrow on the step to the
-chain head. Apart from them the worst setup slack is +2.651 ns (``spi_miso``,
-slow), and ``scan_en`` into the ``spi_sck`` chain has +2.834 ns. The worst hold
-slack is +0.114 ns (bank 6's BIST data input, fast). ``out_ready`` keeps
-+0.130 ns of hold and ``scan_en`` +0.133 ns for the tester's minimum input
-delay of 0 ns.
+In scan shift every port has 10 ns each way against the pad clock of its
+interface (``sym_clk`` for the west inputs, ``core_clk`` for ``scan_en`` and
+the east outputs, ``spi_sck`` for the SPI pins), and ``test_mode`` is held
+high. The shift mode is the same at both grades, and both runs give the same
+figures. The scan inputs reach the scan-in latches while they are open, so
+the timer shows those latch inputs with zero setup slack and checks the time
+that they borrow on the step to the chain head. Apart from them the worst
+setup slack is +2.402 ns (``spi_miso``, slow), and ``scan_en`` into the
+``spi_sck`` chain has +4.030 ns. The worst hold slack is +0.127 ns (bank 5's
+BIST address input, fast), and ``scan_en`` keeps +0.135 ns for the tester's
+minimum input delay of 0 ns. ``out_ready`` is blocked in test mode and has no
+timed path in shift.
+
+Ready capture
+~~~~~~~~~~~~~
+
+``out_ready`` arrives up to 8.0 ns after ``out_clk`` leaves its pad and is
+captured at the next edge of ``core_clk_div2``. Each ready pad is gated with
+``test_mode`` (``out_ready`` and not ``test_mode``) ahead of a capture
+register, ``ready_capture`` in ``u_core.u_out_port``, and ``ready_q`` behind
+it is clocked in step with the other east registers. Each ``ready_capture``
+register takes its clock through two ``sg13g2_dlygate4sd3_1``, inserted after
+the clock tree by ``flow/clock_tree.tcl`` (``FLW-0936`` in the clock-tree
+log), which clock it about 1.09 ns (slow) and 0.52 ns (fast) late and give
+the port its setup. Sign-off lists these four registers as clocked apart, so
+they are not held to the mean arrival in the port skew check. The pad paths
+carry no delay cells. Releases 1.0 to 1.2 had four ``sg13g2_dlygate4sd3_1``
+and an ``sg13g2_buf_1`` at each ``out_ready`` pad for hold in scan shift.
+
+The extra stage adds one ``out_clk`` cycle to the reaction to ``out_ready``,
+inside the stop rule's N = 3, and nothing to the tag word.
+
+Tag latency
+-----------
+
+A frame's tag word must leave the east pads within 22 core cycles of its
+header's last symbol entering, with the stream idle and ready. The latency
+check adds the bench's worst tag latency at the RTL pads to the worst
+clock-to-pad delay of the east port at the slow corner (``out_valid``
+against ``out_clk``), both at the grade's core period.
+
+.. list-table:: Tag latency (latency check of the runs ``chakwal`` and ``chakwal_fast``)
+   :header-rows: 1
+
+   * - item
+     - standard grade, 8.695 ns
+     - fast grade, 6.956 ns
+   * - bench, at the RTL pads
+     - 18.300 cycles (159.119 ns)
+     - 18.840 cycles (131.051 ns)
+   * - clock to pad
+     - 1.247 cycles (10.843 ns)
+     - 1.559 cycles (10.843 ns)
+   * - total
+     - 19.547 cycles (169.961 ns)
+     - 20.399 cycles (141.894 ns)
+   * - limit
+     - 22 cycles (191.290 ns)
+     - 22 cycles (153.032 ns)
+   * - margin
+     - 2.453 cycles
+     - 1.601 cycles
 
 Scan chains
 -----------
@@ -449,7 +622,7 @@ when the latch is closed, enters one shift later on these chains than on
 the ``sym_clk`` and ``spi_sck`` chains, so the tester must keep to the
 window.
 
-.. list-table:: Chains of the release layout (``scan_chains.txt``, checked by the scan shift run of ``release_1_2``)
+.. list-table:: Chains of the layout (``scan_chains.txt``, checked by the scan shift simulation of the runs ``chakwal`` and ``chakwal_fast``)
    :header-rows: 1
 
    * - chain
@@ -464,37 +637,37 @@ window.
      - ``out_data[0]`` (7)
    * - 1
      - ``core_clk``
-     - 385
+     - 392
      - ``sym_data[1]`` (2)
      - ``out_data[1]`` (8)
    * - 2
      - ``core_clk``
-     - 385
+     - 391
      - ``sym_data[2]`` (3)
      - ``out_data[2]`` (9)
    * - 3
      - ``core_clk``
-     - 384
+     - 391
      - ``sym_data[3]`` (4)
      - ``out_data[3]`` (10)
    * - 4
      - ``core_clk``
-     - 385
+     - 392
      - ``sym_data[4]`` (5)
      - ``out_data[4]`` (11)
    * - 5
      - ``core_clk``
-     - 384
+     - 391
      - ``sym_data[5]`` (6)
      - ``out_data[5]`` (12)
    * - 6
      - ``core_clk``
-     - 385
+     - 391
      - ``sym_data[6]`` (9)
      - ``out_data[6]`` (13)
    * - 7
      - ``core_clk``
-     - 384
+     - 391
      - ``sym_data[7]`` (10)
      - ``out_data[7]`` (14)
    * - 8
@@ -504,42 +677,45 @@ window.
      - ``out_data[8]`` (18)
    * - 9
      - ``core_clk``
-     - 385
+     - 392
      - ``sym_data[9]`` (12)
      - ``out_data[9]`` (19)
    * - 10
      - ``core_clk``
-     - 385
+     - 391
      - ``sym_data[10]`` (13)
      - ``out_data[10]`` (20)
    * - 11
      - ``core_clk``
-     - 384
+     - 391
      - ``sym_data[11]`` (14)
      - ``out_data[11]`` (21)
    * - 12
      - ``core_clk``
-     - 385
+     - 392
      - ``sym_data[12]`` (19)
      - ``out_data[12]`` (22)
    * - 13
      - ``core_clk``
-     - 384
+     - 391
      - ``sym_data[13]`` (20)
      - ``out_data[13]`` (23)
    * - 14
      - ``core_clk``
-     - 385
+     - 391
      - ``sym_data[14]`` (21)
      - ``out_data[14]`` (24)
    * - 15
      - ``core_clk``
-     - 384
+     - 391
      - ``sym_data[15]`` (22)
      - ``out_data[15]`` (25)
 
-The chains hold 5,728 flops, 34 of them spare flops. The SRAMs are not in
-the chains and are tested by BIST.
+The chains hold 5,822 flops, 34 of them spare flops. The SRAMs are not in
+the chains and are tested by BIST. The ``ready_capture`` and ``ready_q``
+registers are in the chains, but scan capture does not observe the four
+``out_ready`` pad inputs, which test mode blocks. Their stuck-at faults are
+left to the functional test.
 
 Test mode
 ~~~~~~~~~
@@ -551,17 +727,19 @@ Test mode
    comes from ``rst_n``, and ``spi_cs_n`` has no effect.
 3. Drive ``core_clk``, ``sym_clk`` and ``spi_sck`` with the same 25 MHz
    tester clock, in phase. ``out_clk`` then follows ``core_clk``.
-4. Set ``scan_en`` high and shift 385 cycles to load the longest chain.
+4. Set ``scan_en`` high and shift 392 cycles to load the longest chain.
    Inputs must settle within 10 ns of the rising edge, and the scan outputs
    are strobed in the last 10 ns before the next rising edge.
 5. Set ``scan_en`` low for one capture cycle at the same 25 MHz, then set it
    high again to unload while the next pattern loads.
 
-Capture runs at the shift clock, so scan covers static faults only. The clock
-gates are open while ``scan_en`` is high and use their functional enable in
-capture. No pattern set is delivered. The scan shift simulation proves only
-that every chain shifts (``release_1_2``, 16 chains, 535 output bits as
-shifted in).
+The procedure is the same for both grades. Capture runs at the shift clock,
+so scan covers static faults only. The clock gates are open while
+``scan_en`` is high and use their functional enable in capture. While
+``test_mode`` is high, ``out_ready`` is not observed and every stream counts
+as stopped. No pattern set is delivered. The scan shift simulation proves
+only that every chain shifts (runs ``chakwal`` and ``chakwal_fast``, 16
+chains, 539 output bits as shifted in).
 
 Memory BIST
 -----------
@@ -576,14 +754,19 @@ started over SPI. Addresses are those of the Chakwal-FSD interface.
    unless both reset bits were already set and no frame is being completed
    with fill.
 4. Read ``STATUS`` until ``bist_done`` is high. A run takes about 5,200 core
-   cycles (45 us). ``bist_pass`` is high if every bank passed, and bit b of
-   ``BIST_RESULT`` is set for each failing bank b.
+   cycles (45 us at the standard grade, 36 us at the fast grade).
+   ``bist_pass`` is high if every bank passed, and bit b of ``BIST_RESULT``
+   is set for each failing bank b.
 5. The banks' contents are lost and every slot is free. Write ``CONTROL`` = 0
    to release the resets, after configuring if needed.
 
-In final-netlist simulation (``release_1_2``) every bank passes with good
-memories, ``bist_pass`` is 1 and ``BIST_RESULT`` is 0. With a stuck bit in
-bank 3, bank 3 alone fails and ``BIST_RESULT`` reads ``00000008``.
+Each bank compares its read data with the expected word in registered byte
+lanes, so a run drains one cycle longer than in release 1.2. The procedure
+does not change. In final-netlist simulation at each grade's core period
+(runs ``chakwal`` at 8.695 ns and ``chakwal_fast`` at 6.956 ns) every bank
+passes with good memories, ``bist_pass`` is 1 and ``BIST_RESULT`` is 0. With
+a stuck bit in bank 3, bank 3 alone fails and ``BIST_RESULT`` reads
+``00000008``.
 
 Bring-up order
 --------------
@@ -591,9 +774,10 @@ Bring-up order
 1. Tie ``test_mode`` and ``scan_en`` low on the board and keep ``spi_cs_n``
    high. Apply the core and I/O supplies with ``rst_n`` low. The design adds
    no supply order to that of the pad library.
-2. Start ``core_clk`` and ``sym_clk``. Keep ``rst_n`` low for at least four
-   periods of each, then release it while ``spi_cs_n`` is high. Both sides
-   leave reset within three cycles of their clocks.
+2. Start ``core_clk``, at no more than the grade's frequency, and
+   ``sym_clk``. Keep ``rst_n`` low for at least four periods of each, then
+   release it while ``spi_cs_n`` is high. Both sides leave reset within three
+   cycles of their clocks.
 3. Read ``ID`` (``43484B31``) to check the SPI link.
 4. Run BIST as above if the banks are to be tested.
 5. Write ``SCID``, the ``CHANNEL_MAP`` entries to be stored (all are
@@ -611,14 +795,13 @@ in traffic as well, with the outcome that the interface gives.
 Spare cells
 -----------
 
-The base layout carries 391 spare cells for later metal-only changes, about
-2% of the 19,652 logic cells. They form 17 clusters, each with the same kit
-of 23 cells, spread over the standard-cell area in proportion to the logic
-around them. The flow adds them after global placement, before the scan
-chains are stitched, and detailed placement legalizes them with the other
-cells. The figures in this section are those of the release 1.2 layout. The
-ECO of release 1.2 moves no cell, so they hold for the base and the ECO'd
-layout alike.
+The layout carries 391 spare cells for later metal-only changes, about 2% of
+the 19,952 logic cells. They form 17 clusters, each with the same kit of 23
+cells, spread over the standard-cell area in proportion to the logic around
+them. The flow adds them after global placement, before the scan chains are
+stitched, and detailed placement legalizes them with the other cells. None
+of them is in use in release 2.0. The replay flag, which release 1.2 made
+from nine spares, is part of the RTL from which this layout is built.
 
 Placement
 ~~~~~~~~~
@@ -632,10 +815,9 @@ inside the core edge and at least 80 um from the ``core_clk`` trunk, which
 runs from the north pad along the top of the core and down the west side of
 the bank column to its first branching. A spot in the correlator's
 low-density area costs 300 um of extra distance, so a cluster is placed
-there only when its logic lies there. This is the case for the control
-cluster and for west clusters 5 to 7.
+there only when its logic lies there.
 
-.. list-table:: Regions and clusters
+.. list-table:: Regions and clusters (placed cells from the flow's placement log, centres from ``build/chakwal/final.def``)
    :header-rows: 1
 
    * - region
@@ -646,38 +828,38 @@ cluster and for west clusters 5 to 7.
    * - ``west``
      - west of the bank column: symbol capture and FIFO, correlator, sync
        state machine, aligner and router
-     - 14,855
+     - 14,831
      - 12
-     - (667, 811), (483, 863), (687, 927), (537, 1005), (702, 1002),
-       (678, 1430), (721, 1604), (680, 1839), (519, 2322), (634, 2326),
-       (543, 2474), (636, 2684)
+     - (682, 682), (515, 708), (491, 863), (730, 887), (650, 1004),
+       (719, 1004), (621, 1449), (712, 1857), (557, 2323), (634, 2321),
+       (537, 2466), (662, 2667)
    * - ``control``
      - 50 um bins of the west field in which most registers belong to the
        SPI, the register file or the reset synchronizers
-     - 1,361
+     - 1,503
      - 1
-     - (494, 1726)
+     - (583, 1741)
    * - ``channel``
      - the width of the bank column: the channels with the bank write and
        read capture logic
-     - 3,421
+     - 3,520
      - 3
-     - (1235, 1155), (1248, 1669), (1232, 2174)
+     - (1240, 1155), (1248, 1660), (1232, 2175)
    * - ``east``
      - east of the bank column: arbiter, read mux and east port
-     - 1,892
+     - 1,923
      - 1
-     - (1746, 1681)
+     - (1751, 1513)
 
 Clusters are numbered from south to north within their region, and a
 cluster's centre is the mean of its 23 cell centres. After legalization each
-cluster spans at most 47 x 34 um. The nearest spare cell lies 88 um from a
-trunk buffer and 96 um from the trunk wires above the first branching net.
+cluster spans at most 46.1 x 26.5 um. The nearest spare cell lies 138 um from a
+trunk buffer and 109 um from the trunk wires above the first branching net.
 
 Kit and connections
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Spare cells by type and region
+.. list-table:: Spare cells by type and region (floorplan check of the runs ``chakwal`` and ``chakwal_fast``)
    :header-rows: 1
 
    * - cell
@@ -759,58 +941,30 @@ ordinary ``core_clk`` register and ``SCE`` from ``scan_en``. They are not
 ``dont_touch``, because the tree builder must add them to the ``core_clk``
 tree, and the stitch puts them into the ``core_clk`` chains like any other
 register. A change that uses a spare flop moves its D pin off the tie, and
-the flop keeps its place in the chain. The 34 spare flops lengthen the
-``core_clk`` chains to 384 and 385 flops, 5,728 scan flops in all, so the
-longest chain then takes 385 shift cycles. The chain table under Scan chains
-is that of release 1.2 and counts the spare flops.
+the flop keeps its place in the chain. The 34 spare flops are counted in the
+chain table under Scan chains.
 
 Spare instances are named ``spare_<region>_<cluster>_<type>_<index>``, for
 example ``spare_west_3_nand2_1_1``, and their tie nets
 ``spare_<region>_<cluster>_low_<index>`` and
 ``spare_<region>_<cluster>_high_<index>``, so ``get_cells spare_*`` finds
-them all. The floorplan check (``make check_floorplan``) counts them by type
-and region. It fails when the number of clusters differs from
+them all. The floorplan check (``make check_floorplan``, and
+``make check-floorplan-spares`` among the own checks of each grade) counts
+them by type and region. It fails when the number of clusters differs from
 ``SPARE_CLUSTERS`` or the clusters differ in kit, when a spare lies in a
 bank keep-out, when a spare input or a spare flop's D pin is not on a tie,
 or when a spare flop is missing from a ``core_clk`` chain of
-``scan_chains.txt`` or is not on the ungated clock and the core reset.
-
-Spares in use
-~~~~~~~~~~~~~
-
-The ECO of release 1.2, which adds the replay flag, uses nine spares, all in
-the west field. The other 382 remain free. The change is recorded in the run
-record "Replay flag as a metal-only ECO".
-
-.. list-table:: Spares used by release 1.2
-   :header-rows: 1
-
-   * - instance
-     - use
-   * - ``spare_west_9_inv_1_0``
-     - complement of the router's ``octets[8]``
-   * - ``spare_west_9_inv_1_1``
-     - complement of the router's ``octets[9]``
-   * - ``spare_west_8_inv_1_1``
-     - complement of the router's ``octets[10]``
-   * - ``spare_west_8_inv_1_0``
-     - complement of the router's ``octets[6]``
-   * - ``spare_west_6_inv_1_0``, ``spare_west_6_nand2_1_0``
-     - octet-5 decode
-   * - ``spare_west_7_or2_1_0``
-     - gap flag
-   * - ``spare_west_7_nor2_1_0``
-     - count update enable
-   * - ``spare_west_7_mux2_1_0``
-     - tag bit 18
+``scan_chains.txt`` or is not on the ungated clock and the core reset. On
+this layout all 476 spare inputs and flop D pins are on ties.
 
 Runs behind the figures
 -----------------------
 
-Release 1.2 is the base layout with its spare cells (commit ``b42af13``) and
-the metal-only ECO on it that adds the replay flag (commit ``d7377ea``). The
-delivered chip is the ECO'd layout, and every figure above comes from its
-release run unless another run is named.
+Release 2.0 is one new layout, built from the RTL with the replay flag and
+the registered BIST compare, against the fast grade's constraints. Its DEF
+(``build/chakwal/final.def``) has the sha256 ``2be99dd38667``. The release
+2.0 sign-off runs below judge that layout and its GDS, one at each grade,
+and every figure above comes from them unless another source is named.
 
 .. list-table::
    :header-rows: 1
@@ -818,23 +972,20 @@ release run unless another run is named.
    * - run
      - what was run
      - result
-   * - ``release_1_2``
-     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
-       ``d7377ea``, which builds the base from the base commit's files, the
-       ECO'd layout on it, judges that with the release bars and then runs
-       the own checks
-     - SIGNOFF PASS with 30 checks, own checks passed, 2,340 s
-   * - ``release_1_2_base``
-     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
-       ``b42af13``, which judges the base layout alone
-     - SIGNOFF PASS with 30 checks, own checks passed, 2,699 s
+   * - ``chakwal_fast``
+     - sign-off of configuration ``chakwal_fast`` (fast grade, 6.956 ns) on
+       the layout, then the project's own checks at that grade
+     - SIGNOFF PASS with 29 checks, own checks passed, 1,752 s of sign-off
+   * - ``chakwal``
+     - sign-off of configuration ``chakwal`` (standard grade, 8.695 ns) on
+       the same layout, then the project's own checks at that grade
+     - SIGNOFF PASS with 29 checks, own checks passed, 2,872 s of sign-off
 
-Two earlier attempts at ``release_1_2`` failed and are recorded with it: the
-first (``9319a10``) because the clone lacked the base's hand-off database
-that the frozen check starts from, and the second (``cb98dfa``) at the
-base-commit check.
-
-The short excerpts of ``release_1_2`` are written to ``runs/handoff`` by
-``make handoff-excerpts`` in its clone. Pad and bond pad positions, pins,
-the grid and the spare cells are read from its ``build/chakwal_eco/final.def``,
-and the decoupling figures come from ``make decap-figures`` on the same file.
+Both runs were made in the working tree without the release bars. The
+release run in a clean clone follows and will be named here, with its
+hand-off views and the excerpts that ``make handoff-excerpts`` writes to
+``runs/handoff``. Pad and bond pad positions, pins, the spare cells and the
+decoupling figures are read from the layout's ``build/chakwal/final.def``, the
+bank clock leads and the number of the ready capture's clock delay cells
+from the clock-tree log of the same layout, and the placed cells per spare
+region from its placement log.
