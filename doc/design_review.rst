@@ -368,7 +368,7 @@ constraints, setup at the slow corner and hold at the fast corner.
      - ``test_mode`` blocks the ready pads ahead of a new stage
        ``ready_capture``, so the pad path is constant in ``shift``, needs
        no hold and loses its delay cells. ``ready_capture`` is clocked about
-       0.58 ns (slow) and 0.24 ns (fast) late through one delay cell, and
+       1.09 ns (slow) and 0.52 ns (fast) late through two delay cells, and
        ``ready_q`` behind it is clocked in step with the other east
        registers, so the skew stays off the arbiter. The ready reaction
        takes one more ``out_clk`` cycle, inside N = 3. Scan capture no
@@ -389,7 +389,8 @@ constraints, setup at the slow corner and hold at the fast corner.
        to +3.255 ns, well above the +0.2 ns under which one would be needed.
        The clock-tree hook keeps choosing each lead by measured hold with a
        0.15 ns target, and the read sides keep +0.3 ns or more. The BIST
-       compare is synthesized and repaired at 6.956 ns.
+       compare, still +0.096 ns after synthesis and repair at 6.956 ns, is
+       registered in byte lanes and drains one cycle longer.
      - Sign-off of the fast and standard configurations, setup and hold.
        Clock-tree log of each bank's lead. BIST with a faulty bank at each
        grade's core period. The fast-grade run record.

@@ -1340,18 +1340,20 @@ common-path pessimism removed, and that time is lost to the budget.
        ``test_mode``) ahead of a new capture stage, ``ready_capture``. In
        ``shift``, where case analysis holds ``test_mode`` high, the pad path
        is constant and needs no hold, and the delay cells at the pads are
-       left out. Each ``ready_capture`` register takes its clock through one
-       ``sg13g2_dlygate4sd3_1``, inserted after the tree by the clock-tree
-       hook, about 0.58 ns (slow) and 0.24 ns (fast) late. ``ready_q``, the
+       left out. Each ``ready_capture`` register takes its clock through
+       ``sg13g2_dlygate4sd3_1`` delay cells, inserted after the tree by the
+       clock-tree hook one at a time until the register's setup at slow
+       reaches 0.35 ns on placement estimates. The release 2.0 layout has
+       two on each register, about 1.09 ns (slow) and 0.52 ns (fast) late. ``ready_q``, the
        second stage, is clocked in step with the other east registers, which
        keeps the skew off the arbiter's paths. Both sign-off configurations
        list the late-clocked registers as registers clocked apart for pin
        timing, with this reason.
    * - hold cost at the fast corner
-     - 0.24 ns on the paths into ``ready_capture``. The pad path keeps more
-       than 1.5 ns in ``func`` (estimate from release 1.2's figures), and
-       the hold ECO repairs the scan step into
-       each register where it falls under the margin. The 16 delay cells
+     - 0.52 ns on the paths into ``ready_capture``. The pad path keeps
+       +1.494 ns in ``func`` at the fast corner on the release 2.0 layout,
+       and the hold ECO repairs the scan step into each register where it
+       falls under the margin. The 16 delay cells
        and four buffers at the pads are no longer needed.
    * - latency cost
      - one ``out_clk`` cycle more in the reaction to ``out_ready``, inside
@@ -1437,14 +1439,20 @@ BIST compare
      - +0.038 ns in bank 6, ``expect_q`` to ``bist_fail``, then +0.667 ns in
        bank 5. Hold +0.155 ns or more.
    * - cause
-     - ``expect_q`` fans out to the 64-bit compare, which was synthesized
-       and repaired at 8.695 ns
+     - ``expect_q`` fans out to the 64-bit compare, which spans the bank's
+       whole pin edge in one cycle. Synthesis and repair at 6.956 ns left
+       it at +0.096 ns on the first fast-grade layout, under the 0.10 ns
+       target.
    * - fix
-     - synthesis and repair at 6.956 ns, as for the router to bank registers
+     - the compare is registered in eight byte lanes beside the read data
+       registers, and ``bist_fail`` takes their OR one cycle later. The
+       BIST controller waits seven cycles instead of six after the last
+       read before it loads the fail flags. On the release 2.0 layout the
+       worst compare has +3.6 ns.
    * - hold cost at the fast corner
      - none
    * - latency cost
-     - none
+     - one core cycle at the end of a BIST run; none on any frame
 
 Tag latency
 ~~~~~~~~~~~

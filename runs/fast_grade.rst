@@ -199,4 +199,108 @@ shift mode passes at every corner.
 Layout attempts
 ---------------
 
-The attempts at a layout for the fast grade follow.
+Each attempt was a whole flow from synthesis at 6.956 ns, judged first at the
+clock tree on placement estimates and then by sign-off at both grades. The
+flow runs in about six minutes on eight threads; a sign-off run takes 25 to
+45 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit
+     - what changed
+     - result
+   * - 1
+     - ``94f7972``
+     - ready pads blocked in test mode, capture stage clocked late by the
+       clock-tree hook, synthesis, repairs and hold ECO at 6.956 ns
+     - at the tree, slow: ``core_clk`` +0.242 ns, ``core_clk_div2``
+       +0.517 ns. The hold ECO still built the four ``out_ready`` delay
+       chains (16 cells), which would take back the capture's setup. The
+       sign-off run was stopped.
+   * - 2
+     - ``578cc4f``
+     - the chains taken out of the hold ECO (404 hold cells)
+     - both grades through slack, gatesim and rtl. Fast grade: ready
+       capture +0.694 ns, worst ``core_clk`` register path bank 6's BIST
+       compare at +0.096 ns, under the 0.10 ns target. Stopped for the RTL
+       change below before power, IR, DRC and LVS ran.
+   * - 3
+     - ``b33646b``
+     - BIST compare registered in byte lanes, one more drain cycle
+     - SIGNOFF PASS at both grades with 29 checks, own checks passing
+       (DEF ``2be99dd38667``, runs of ``599ba5b``)
+
+Attempt 1's ready capture needed more than one delay cell: with one, the
+flow read -0.09 to -0.21 ns at slow. The hook now adds cells one at a time
+until each register reads +0.35 ns on placement estimates, which took two or
+three cells. On attempt 3 all four registers have two.
+
+The first sign-off of attempt 3 at the fast grade was killed by the kernel
+for lack of memory, while the kit's extra DRC rules and the strict antenna
+deck ran beside both grades' sign-off. It was run again alone and passed.
+The decks now run only after sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS chakwal_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   pass setup/func/slow_1p08V_125C: 0.33512 ns (at least 0), u_core.u_frame_buffer.g_bank[7].u_bank.u_sram/A_DOUT[55] to u_core.u_frame_buffer.g_bank[7].u_bank.read_data[55]$_DFF_PN0_/D
+   pass hold/func/fast_1p32V_m40C: 0.12688 ns (at least 0), u_core.u_frame_buffer.g_bank[5].u_bank.bist_address_q[7]$_DFF_PN0_/Q to u_core.u_frame_buffer.g_bank[5].u_bank.u_sram/A_BIST_ADDR[7]
+   pass output_hold/func/fast_1p32V_m40C: 0.12579 ns (at least 0), u_core.u_out_port.out_data_q[2]$_DFF_PN0_/Q to out_data[2]
+   SIGNOFF PASS chakwal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   pass setup/func/slow_1p08V_125C: 2.0741 ns (at least 0), u_core.u_frame_buffer.g_bank[7].u_bank.u_sram/A_DOUT[55] to u_core.u_frame_buffer.g_bank[7].u_bank.read_data[55]$_DFF_PN0_/D
+
+.. list-table:: Structures at the fast grade, release 1.2 against attempt 3 (setup slow, hold fast, ns)
+   :header-rows: 1
+
+   * - structure
+     - release 1.2 setup
+     - attempt 3 setup
+     - attempt 3 hold
+   * - ready capture
+     - -2.734
+     - +0.685
+     - +1.494
+   * - router to bank registers
+     - -0.034
+     - +0.788
+     - +0.554
+   * - worst bank read data (bank 7)
+     - +0.307 (bank 8)
+     - +0.335
+     - +1.7 or more
+   * - least bank read-plus-input sum
+     - +1.737 (bank 1)
+     - +1.440 (bank 0)
+     -
+   * - worst BIST compare
+     - +0.038 (bank 6)
+     - +3.638 (bank 1)
+     - +0.177 or more
+   * - paths from the ready registers
+     - +0.356
+     - +0.820
+     - +0.142
+   * - arbiter
+     - +0.156
+     - +0.820
+     - +0.131
+   * - sync state machine
+     - +0.451
+     - +0.842
+     - +0.166
+   * - correlator
+     - +1.119
+     - +1.179
+     - +0.133
+   * - clock-gate enables
+     - +0.369
+     - +0.871
+     - +0.307
+
+The bank lead stays chosen by hold. Bank 0's and bank 1's input sides
+(+0.937 ns) are the least, and the read sides are +0.335 to +0.688 ns, so the
+sums leave the lead room either way. Power at the fast grade's own workload
+is 65.46 mW, 21.50 mW of it in the core (43.96 mW in the pads); at 115 MHz it
+is 56.80 mW and 18.44 mW.
