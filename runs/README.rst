@@ -297,3 +297,48 @@ record of each run is in the file named in the first column.
      -
      -
      -
+   * - ``fast_grade``, STA of release 1.2
+     - release 1.2's layout (DEF ``1a9db702b15e``) at 6.956 ns
+     - sign-off's slack, electrical and clock checks in ``chakwal_fast``: 6 of 13,156 setup endpoints miss (four ``out_ready``, two bank address bits)
+     - -2.734 (func, ``out_ready``); ``core_clk`` -0.034
+     -
+     - +0.114 (func and shift, fast)
+     -
+     -
+     -
+   * - ``fast_grade``, attempt 1
+     - ``94f7972``
+     - clock tree, placement estimates; the hold ECO still built the ``out_ready`` chains, sign-off stopped
+     - ``core_clk`` +0.242, ``core_clk_div2`` +0.517 (estimates)
+     - 0
+     -
+     - 0
+     -
+     -
+   * - ``fast_grade``, attempt 2
+     - ``578cc4f``
+     - both grades through slack, gatesim and rtl; BIST compare +0.096 under the 0.10 target, stopped
+     - +0.096 (fast grade, bank 6 BIST compare)
+     - 0
+     -
+     - 0
+     -
+     -
+   * - ``fast_grade``, attempt 3
+     - ``b33646b`` (runs of ``599ba5b``, DEF ``2be99dd38667``)
+     - ``make signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS`` in ``chakwal_fast`` and ``chakwal``, 29 checks each, own checks pass
+     - +0.335 at 143.75 MHz (bank 7 read data); +2.074 at 115 MHz
+     - 0
+     - +0.126 (func, fast)
+     - 0
+     - 0
+     - 600,742
+   * - ``rebuild_1_2``
+     - ``b42af13`` and ``d7377ea``, clean clones
+     - ``make final``: the same DEFs as release 1.2's runs (``6bb01def23f6``, ``1a9db702b15e``)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,91 +1,177 @@
 # Chakwal-FSD
 
 Chakwal-FSD is a CCSDS frame synchronizer and virtual-channel demultiplexer
-for Earth-observation ground receivers, built as one chip in IHP SG13G2 at
-115 MHz. It takes eight 3-bit soft symbols per cycle of a 100 MHz forwarded
-clock, finds the attached sync marker at any bit offset and QPSK phase,
-derandomizes the transfer frames, sorts them by virtual channel into ten
-SRAM frame buffers and sends them to the station recorder over four storage
-streams on a 16-bit port with a forwarded clock. The replay flag of each
-frame's header is passed on in its tag word, and replayed frames stay out
-of the frame-count check. An SPI port holds the configuration, the channel
-map and the counters, and starts memory BIST.
+for Earth-observation ground receivers, built as one chip in IHP SG13G2. It
+takes eight 3-bit soft symbols per cycle of a 100 MHz forwarded clock, finds
+the attached sync marker at any bit offset and QPSK phase, derandomizes the
+transfer frames, sorts them by virtual channel into ten SRAM frame buffers
+and sends them to the station recorder over four storage streams on a
+16-bit port with a forwarded clock. The replay flag of each frame's header is
+passed on in its tag word, and replayed frames stay out of the frame-count
+check. An SPI port holds the configuration, the channel map and the
+counters, and starts memory BIST. One layout serves two grades: the standard
+grade runs the core at 115 MHz, the fast grade at 143.75 MHz.
 
 ![routed layout](doc/layout.png)
 
-This is release 1.2. Its base layout, with spare cells for later metal-only
-changes, is commit `b42af13` and is signed off on its own. The replay flag
-is a metal-only ECO on that base, commit `d7377ea`, and the picture shows the
-ECO'd layout. The commits after `d7377ea` change documents and records,
-the excerpt script's choice of the layout that it names, and the list of
-files that the base-commit check leaves out, and no file that builds either
-layout. Release 1.1 is commit `a36b68f` and release 1.0 is commit
-`db77c81`; `make final` in clean clones of both rebuilt each release's
-layout to the same DEF. The die is 2,208 x 3,320 um with seal ring and
-fill, 60 signal pads and ten supply pairs.
+This is release 2.0, commit `4ed25d0`. Its layout is built for the
+fast grade and signed off at both core clocks on the same GDS. The die is
+2,208 x 3,320 um with seal ring and fill, 60 signal pads and ten supply
+pairs. Earlier releases rebuild from their own commits with `make final` in
+a clean clone, to the DEF of their release runs: release 1.2's base at
+`b42af13` (DEF `6bb01def23f6`) and its metal-only ECO at `d7377ea`
+(`1a9db702b15e`), release 1.1 at `a36b68f` and release 1.0 at `db77c81`.
+The 1.2 rebuilds were run again for this release (`runs/release_2_0.rst`).
 
 ## Targets and results
 
-Every figure of release 1.2 comes from its release runs: `release_1_2`,
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone of the ECO commit,
-which rebuilt the base from its own commit's files and the ECO on it, gave
-**SIGNOFF PASS** on the ECO'd GDS with the release bars and passed the
-project's own checks; and `release_1_2_base`, the same command in a clean
-clone of the base commit, which gave **SIGNOFF PASS** on the base alone
-(`runs/release_1_2.rst`). The release 1.1 figures are from its own release
-run (`runs/release_1_1.rst`). Short excerpts of the 1.2 reports are in
-`runs/handoff/`.
+Every release 2.0 figure comes from its release run, `release_2_0`:
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone, which built the
+layout once and gave **SIGNOFF PASS** under the release bars in both
+configurations, `chakwal_fast` (143.75 MHz) and `chakwal` (115 MHz), each
+followed by the project's own checks, which passed (`runs/release_2_0.rst`).
+The clone lay outside the folder that holds the locked files, so its lock
+check read N/A; `signoff run --only lock` passes at `4ed25d0` beside them.
+The commits after `4ed25d0` change only documents and records.
+Slack is at the slow corner (1.08 V, 125 C), hold at every corner. Short
+excerpts of both grades' reports are in `runs/handoff/`.
 
-| target | specification | release 1.1 | release 1.2 base | release 1.2 |
+| target | specification | release 1.2 (115 MHz) | release 2.0, fast grade | release 2.0, 115 MHz |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | functional worst +0.185 ns (`out_ready`); `core_clk` register paths +1.386 ns; scan inputs +2.530 ns | functional worst +0.744 ns (`out_ready[2]`); `core_clk` register paths +1.718 ns; scan inputs +2.522 ns | functional worst +0.744 ns (`out_ready[2]`); `core_clk` register paths +1.705 ns; scan inputs +2.522 ns. In shift the scan-in latches borrow and read 0 ns |
-| hold | at slow and fast, both modes | +0.123 ns | +0.114 ns | +0.114 ns (func and shift, fast) |
-| cells added for hold, `out_ready` chains apart | | 392 | 325 | 325 (the ECO adds none) |
-| core power at the workload | | 17.75 mW (56.17 mW with pads) | 17.83 mW (56.23 mW) | 17.84 mW (56.21 mW) |
-| standard-cell area, fill and decap cells apart | | 586,233 um2 | 598,035 um2, 391 spares included | 598,035 um2 |
-| port budgets | as in the specification, both modes | met | met | met; the slack of each port group is in the integration notes |
-| throughput, full-rate random payload | at least 800 Mbps | 800.0 Mbps | 800.0 Mbps | 800.0 Mbps (bench `+test=workload`) |
-| tag latency, idle ready stream | at most 22 core cycles at the pads | 17.15 cycles in the bench, 18.41 with the east pad delay | 17.15, 18.36 | 18.30 cycles in the bench, 19.51 with the east pad delay (`make check-latency`); the router now waits for header octet 5 |
-| static IR drop | 2% per rail at 1.25 times the peak workload, so 1.6% at the workload's power | 0.30%, 0.28% | 0.34%, 0.33% | 0.34% (VDD), 0.33% (VSS) |
-| supply current density | 60% of the technology LEF limit at 1.25 times the peak workload, on every segment and via, pad connections included, so 48% at the workload's power | worst 21.2%; pads 1.6% | worst 22.1%; pads 1.6% | worst 22.1% (Metal1 rail of VSS); pad connections at most 1.6% against 60% at 1.25 times, on all ten core pads (`make check-current-density`) |
-| clock trunk | double width and spacing from the pad through the first buffer levels | four nets on the rule | four nets on the rule | the four nets from the pad to the first branching net, all on the rule, pin tapers aside (`make check-clock-trunk`) |
-| memory BIST | a March test passes on every macro in final-netlist simulation | passes | passes | March C- passes on all ten banks; a stuck bit in bank 3 is reported as bank 3 alone (`make bist-fault`) |
-| scan | 16 chains shifting at 25 MHz | 16 chains of 111 to 383 flops | 16 chains of 111 to 385 flops | the same chains, the 34 spare flops among them, shift through (`make scan-shift`) |
-| four-state reset | no control output unknown after reset | none | none | none, on the RTL, the synthesized and the final netlist (`make four-state`) |
-| DRC and LVS | no violation, no waiver | clean; extra rules and strict antenna clean | clean; extra rules and strict antenna clean | 0 markers, LVS clean; the kit's extra rules and a strict antenna deck clean too |
-| logic cells | about 31,000 estimated, corrected to about 20,500 at the first synthesis | 19,652 | 19,652 | 19,575 in the new RTL's netlist; the layout keeps the base's cells |
-| outline | 2,208 x 3,320 um, fixed at RTL freeze from 52% core utilization | 52.4% placed, 54.0% routed | 52.5% placed, 54.3% routed | 2,208 x 3,320 um; 52.5% placed, 54.3% routed |
+| sign-off | SIGNOFF PASS `--release`, own checks passing | yes | yes (29 checks) | yes, same GDS (29 checks) |
+| `core_clk` register setup | at least +0.10 ns at 143.75 MHz | +1.705 ns | +0.335 ns (bank 7 read data) | +2.074 ns |
+| functional worst setup, ports included | at least +0.10 ns at 143.75 MHz | +0.744 ns (`out_ready`) | +0.335 ns; `out_ready` +0.685 ns, outputs +2.402 ns | +2.074 ns; `out_ready` +4.163 ns |
+| hold, both modes, all corners | at least +0.10 ns | +0.114 ns | +0.126 ns | +0.126 ns |
+| tag latency at the pads, idle ready stream | at most 22 core cycles | 19.51 cycles | 20.40 cycles (18.84 in the bench, 141.9 ns against 153.0) | 19.55 cycles (18.30 in the bench, 170.0 ns against 191.3) |
+| throughput, full-rate random payload | at least 800 Mbps | 800.0 Mbps | 800.0 Mbps | 800.0 Mbps |
+| core power at the workload | at most 22.3 mW fast, 19.5 mW at 115 MHz | 17.84 mW | 21.50 mW (65.46 mW with pads) | 18.44 mW (56.80 mW) |
+| static IR drop, each rail | 2% at 1.25 times the peak workload, so 1.6% at the workload | 0.34% | 0.34% (VDD), 0.36% (VSS) | 0.29%, 0.30% |
+| supply current density, pads included | 60% of the LEF limit at 1.25 times, so 48% at the workload | 22.1% | 26.6% (Metal1 of VSS); pads 1.8% | 21.2%; pads 1.6% |
+| clock trunk | double width and spacing from the pad through the first buffer levels | four nets on the rule | four nets on the rule, pin tapers aside | the same layout |
+| memory BIST | March C- passes on every macro in final-netlist simulation | passes | passes at 6.956 ns; a stuck bit in bank 3 is named | passes at 8.695 ns; the same |
+| scan | 16 chains shifting at 25 MHz | 16 chains | 16 chains of 111 to 392 flops (5,822) shift through | the same |
+| four-state reset | no control output unknown after reset | none | none, on the RTL, the synthesized and the final netlist | the same |
+| DRC and LVS | no violation, no waiver | clean | 0 markers, LVS clean | the same GDS |
+| logic cells | about 31,000 estimated, corrected to about 20,500 at the first synthesis | 19,575 | 19,952 (5,790 registers) | |
+| spare cells | about 2%, clustered by region | 391 in 17 clusters | 391 (2.0%) in 17 clusters: west 12, channel 3, control 1, east 1 | |
+| outline | 2,208 x 3,320 um | 52.5% placed, 54.3% routed | the same outline; 52.7% placed, 54.4% routed | |
+| mutants and coverage, bench alone | bars held | 29/30, 19/20; 99.8% / 98.5% | 29/30, 19/20; 99.8% of lines, 98.5% of branches | |
 
 The IR and current-density limits are set at 1.25 times the peak workload,
-and both figures scale with current, so the checks judge the workload's own
-power against 2% / 1.25 and 60% / 1.25 (specification, Power and clock
-distribution). The pad connections are judged at 1.25 times the workload's
-power against 60%. The workload is the bench run `+test=workload`: 192
+and both figures scale with current, so the checks judge each grade's own
+workload power against 2% / 1.25 and 60% / 1.25 (specification, Power and
+clock distribution). The workload is the bench run `+test=workload`: 192
 frames back to back at the full input rate, with random payload, over all 64
-VCIDs, all ten buffers and all four streams. Sign-off counts its activity
-from 25,118 ns to 1,991,198 ns, the first stored frame's first symbol to the
-last frame's last symbol. Core power is sign-off's `power_mw` less
-`pad_power_mw`; the pads take 38.4 mW, set by the 10 pF board loads.
-
-The standard-cell area is sign-off's `cell_area_um2`, which counts no fill
-or decap cell. The decap cells add 3.74 nF between `VDD` and `VSS` and
-83 uW of leakage at the typical corner in release 1.1, which sign-off's
-power leaves out because they are not in the netlist (`runs/decap_fill.rst`).
+VCIDs, all ten buffers and all four streams, run at each grade's core period.
+Sign-off counts its activity from 25,118 ns to 1,991,198 ns. Core power is
+sign-off's `power_mw` less `pad_power_mw`; the pads take 43.96 mW at the fast
+grade and 38.36 mW at 115 MHz, set by the 10 pF board loads and the output
+clock.
 
 ### Cell counts
 
 The logic cells are the synthesized netlist's cells, registers included,
 buffers and ties aside, as the synthesis report and sign-off's size check
-count them: 19,652 in the base (5,696 registers) and 19,575 in the new RTL
-of the ECO, against which sign-off proves the ECO'd layout. Sign-off's
-`synth_cells` (20,688 and 20,639, in `runs/signoff.csv`) counts every
-instance of the synthesized netlist but the ten SRAMs and the twenty supply
-pads, which have no connection in the netlist. The routed layout holds
-29,337 placed cells, the 391 spare cells among them.
+count them. They grew from 19,575 in release 1.2 to 19,952: synthesis at
+6.956 ns instead of 8.695 ns, four ready capture registers and their gates,
+and 90 registers of the BIST compare's byte lanes. Sign-off's `synth_cells`
+(20,932, in `runs/signoff.csv`) counts every instance of the synthesized
+netlist but the ten SRAMs and the twenty supply pads. The routed layout holds
+29,346 placed cells, the 391 spares among them, and the hold ECO added 347
+delay cells, none on the `out_ready` pads.
+
+## Release 2.0
+
+Closed in release 2.0, against release 1.2:
+
+- The replay flag is in the design's own RTL, model and bench; the locked
+  bench and model equal the project's. The metal-only ECO machinery is
+  retired at the head, because the new layout is built from the new RTL in
+  one flow; release 1.2's two layouts rebuild from their own commits.
+- The grade was planned before the layout from release 1.2's routed
+  database timed at 6.956 ns (specification, Speed grades; review rows SG-1
+  to SG-6; `runs/fast_grade.rst`). Only six of 13,156 endpoints missed: the
+  four `out_ready` captures by up to 2.734 ns and two bank address bits by
+  0.034 ns. Every bank's read-plus-input sum was +1.74 ns or more.
+- `out_ready`: test mode blocks the ready pads ahead of a new capture stage,
+  so the shift mode asks no hold of them and the pads lose their delay
+  chains. The capture registers are clocked late through two delay cells
+  each, placed by the clock-tree hook, and `ready_q` behind them is clocked
+  in step, so the skew stays off the arbiter. Both configurations list the
+  capture registers under `[[timing.offset]]`. The ready reaction takes one
+  more `out_clk` cycle, inside N = 3 (the locked bench's `ready` run passes
+  at both periods).
+- The BIST compare is registered in byte lanes (bank 6's was +0.096 ns on
+  the first layout), and the BIST controller drains one cycle longer.
+- Synthesis, every repair and the hold ECO work against the fast grade's
+  constraints; `constraints/func.sdc` and `constraints/func_fast.sdc` differ
+  in the core period alone. The latency check reads the period from the
+  sign-off report of the grade that it judges (a 21.3-cycle case passes at
+  8.695 ns and fails at 6.956 ns), MBIST runs at each grade's core period,
+  and the whole floorplan check, spares included, is an own check.
+  `make signoff` builds the layout once and judges it in both
+  configurations side by side, each with its own checks.
+
+| figure | release 1.2 (115 MHz) | target | release 2.0 |
+|---|---|---|---|
+| SIGNOFF PASS `--release`, own checks, one GDS | yes | both grades | both grades |
+| `core_clk` register setup, fast grade | +1.705 ns at 115 MHz | at least +0.10 ns | +0.335 ns (+2.074 ns at 115 MHz) |
+| functional worst setup, fast grade | +0.744 ns (`out_ready`) | at least +0.10 ns | +0.335 ns (`out_ready` +0.685 ns) |
+| hold | +0.114 ns | at least +0.10 ns | +0.126 ns |
+| tag latency at the pads | 19.51 cycles | at most 22 | 20.40 fast, 19.55 at 115 MHz |
+| core power | 17.84 mW | at most 22.3 mW fast, 19.5 mW at 115 MHz | 21.50 mW fast, 18.44 mW at 115 MHz |
+| IR drop, worst rail | 0.34% | at most 1.6% | 0.36% fast, 0.30% at 115 MHz |
+| current density | 22.1% | at most 48% | 26.6% fast, 21.2% at 115 MHz |
+| spare cells | 391 in 17 clusters | about 2% by region | 391 in 17 clusters |
+| mutants, coverage | 29/30, 19/20; 99.8% / 98.5% | bars held | the same |
+
+Open, weak or not run:
+
+- The fast grade keeps +0.335 ns on the banks' read data, the least margin
+  in the chip: the SRAM's access leaves little once the lead that the
+  clock-tree hook sets by hold is in. The lead is chosen by hold at both
+  corners, not by the read side's setup.
+- Scan capture no longer observes the four `out_ready` pad inputs and the
+  pad side of their gates; their stuck-at faults are left to the functional
+  test.
+- One mutant survives the bench: an inverted clock on the SCID register's
+  clock gate makes an SCID write take effect one core cycle sooner, inside
+  the eight cycles that the interface allows, so no port-level test can
+  tell it from the design.
+- Coverage by the bench alone is 99.8% of lines and 98.5% of branches.
+  The idle counter at its top value (`rtl/frame_buffer.sv`, line 156) can
+  be reached by stopping `sym_clk` for 66,000 core cycles, which costs
+  3.5 s of the bench's 40 s budget and is left out. The guards against a
+  slot index past the last slot (lines 200 and 223) cannot be reached. An
+  SPI read whose answer is not ready when its data phase starts
+  (`rtl/spi_target.sv`, line 91) needs an SCK above 10 MHz or a stopped
+  `core_clk`. At the fast grade the bench takes 44 to 46 s, over the 40 s
+  that the design file states, which only slows sign-off's gate-level and
+  mutant runs.
+- The replay bench cannot tell whether the router reads the flag before or
+  after derandomization, because octet 5 of the pseudo-random sequence
+  (`0D`) leaves bit 7 unchanged.
+- Sign-off checks the spacing of nets with a non-default rule against the
+  technology LEF, so the trunk's double spacing rests on the router and the
+  project's clock trunk check.
+- In scan shift the scan-in latches borrow time, so sign-off's worst setup
+  figure is 0 ns. A tester must change the scan inputs 0 to 10 ns after the
+  rising edge (integration notes, Scan chains).
+- No ATPG was run and no pattern set or fault coverage is delivered. The
+  SRAMs are tested by BIST alone.
+- The IR drop is static, with ideal sources at the core pads' pin shapes.
+- No check compares the hand-off Liberty models or SPEF with sign-off
+  timing. The views are written with the fast grade's constraints. The fast
+  corner uses the banks' -55 C view, the nearest that the kit gives to
+  -40 C.
+- The strict antenna deck passed on a copy of the release layout with 0
+  markers. The kit's extra DRC rules, which sign-off leaves out at this size,
+  were still running when this was written (`runs/extra_decks.rst`).
 
 ## Release 1.2
 
-Closed in release 1.2, against release 1.1:
+Closed in release 1.2, against release 1.1. The ECO's files and targets
+named here are in commits `b42af13` and `d7377ea`, not at the head.
 
 - Spare cells (`flow/spares.tcl`, integration notes, Spare cells). 391
   cells in 17 clusters of one 23-cell kit, about 2% of the logic cells,
@@ -152,66 +238,20 @@ Closed in release 1.1, against release 1.0:
 - The clock trunk check judges every net from the pad to the first branching
   net, and any other net on the trunk rule.
 
-Open, weak or not run:
-
-- Sign-off checks the spacing of nets with a non-default rule against the
-  technology LEF, not against the rule, so the trunk's double spacing rests
-  on the router and the project's clock trunk check alone. The check counts
-  as a pin taper any default-width piece inside the outline of a cell that
-  the net reaches.
-- One mutant survives the bench: an inverted clock on the SCID register's
-  clock gate makes an SCID write take effect one core cycle sooner, inside
-  the eight cycles that the interface allows, so no port-level test can
-  tell it from the design.
-- Coverage by the bench alone is 99.8% of lines and 98.5% of branches.
-  Four branches are not taken. The idle counter at its top value
-  (`rtl/frame_buffer.sv`, line 156) can be reached from the ports by
-  stopping `sym_clk` for 66,000 core cycles, which costs 3.5 s of the
-  bench's 40 s budget and is left out. The guards against a slot index past
-  the last slot (lines 200 and 223) cannot be reached, since only accepted
-  frames with a buffer below `NUM_BUFFERS` load a slot index. An SPI read
-  whose answer is not ready when its data phase starts
-  (`rtl/spi_target.sv`, line 91) needs an SCK above 10 MHz or a stopped
-  `core_clk`, outside the interface.
-- The replay bench cannot tell whether the router reads the flag before or
-  after derandomization, because octet 5 of the pseudo-random sequence
-  (`0D`) leaves bit 7 unchanged.
-- The ECO script finds its patch by structural queries that fit this
-  netlist, and the equivalence proof of the result is what shows it right.
-  The comparison of the two synthesized netlists (`make eco-diff`) lists
-  only the first 16 of its 106 differing points.
-- In scan shift the scan-in latches borrow time, so sign-off's worst setup
-  figure is 0 ns. A tester must change the scan inputs inside the shift
-  mode's window, 0 to 10 ns after the rising edge; a later change enters
-  the latched chains one shift late (integration notes, Scan chains).
-- Scan capture runs at the 25 MHz shift clock, so scan covers static faults
-  only. No ATPG was run and no pattern set or fault coverage is delivered.
-  The SRAMs are tested by BIST alone.
-- The IR drop is static, with ideal sources at the core pads' pin shapes.
-  Package, bond wires, dynamic drop and the I/O supplies are not analysed.
-- No check compares the hand-off Liberty models or SPEF with sign-off
-  timing. The fast corner uses the banks' -55 C view, the nearest that the
-  kit gives to -40 C.
-- The logic came out a third below the 31,000-cell estimate even at the
-  largest allowed buffer count, and the planned size was corrected from the
-  first synthesis. The specification gives the reason (Buffer count).
-
 ## Documents
 
 - `doc/specification.rst`: the design, its clocking, resets, test structure,
-  floorplan and the derived budgets.
+  floorplan, the derived budgets and the speed grades.
 - `doc/interface.rst`: every port and register, frame and tag formats, the
   SPI protocol, and the outcome wherever requests meet.
 - `doc/integration.rst`: hand-off views, pads and bond pads, supplies,
-  clocks, port budgets, scan chains, the test and BIST procedures and the
-  bring-up order.
+  clocks and port budgets at both grades, scan chains, the test and BIST
+  procedures, the spares and the bring-up order.
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each.
 - `runs/`: the table of runs and a record of each run that decided
-  something. `make handoff-excerpts` writes the release run's excerpts into
+  something. `make handoff-excerpts` writes a release run's excerpts into
   `runs/handoff/`.
-- `eco/replay_flag.patch`: release 1.2's RTL, model and bench change, which
-  make applies to a copy of the base's files.
 
 ## Building
 
@@ -223,17 +263,15 @@ and the step that each runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the base's RTL; the new bench on the new RTL; the flow through placement; the floorplan check; the early sign-off run; equivalence of the placed netlist with the RTL |
-| `make synth`, `floorplan`, `place` | the flow stages; each reruns only when its inputs' content changes |
+| `make ci` | the test command: bench, coverage and mutants at 115 MHz, the bench at 143.75 MHz, the flow through placement, the floorplan check, the early sign-off run at both grades, equivalence of the placed netlist with the RTL |
+| `make synth`, `floorplan`, `place` | the flow stages, at the fast grade's constraints; each reruns only when its inputs' content changes |
 | `make cts`, `route`, `eco`, `final` | clock trees, routing, the hold ECO, and the sealed and filled GDS with the sign-off database |
-| `make own-checks` | the project's own checks of what sign-off does not measure |
+| `make signoff` | the chip from a clean checkout to GDS, then `signoff` in both configurations side by side, each followed by its own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-chakwal_fast`, `make signoff-chakwal` | one grade's sign-off and own checks |
+| `make own-checks SIGNOFF_NAME=...` | the project's own checks of one grade's sign-off output |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | the whole chip from a clean checkout: the base from the base commit's files (checked by `make eco-base-check`), the ECO on it, then `signoff` on the ECO'd GDS and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-base` | the same for the base layout alone |
-| `make eco-replay`, `make eco-diff` | the metal-only ECO on the base's final database; the comparison of the base's and the new RTL's synthesized netlists |
-| `make replay-final`, `make eco-wires`, `make eco-path-timing` | the replay run on the ECO'd final netlist; the wires of the changed nets by layer; the slack at the rewired registers on both layouts |
-| `make deck-layout`, then `make extra-rules` and `make strict-antenna` | the kit's extra DRC rules (35 to 95 minutes, with the machine's load) and the strict antenna deck (about 45) on a copy of the hand-off layout; `SIGNOFF_NAME=chakwal` and another `DECKS` folder take the base |
-| `make hold-cells`, `make hold-correlation`, `make decap-figures` | the records' tables: hold cells of each stage by endpoint class, the flow's hold slack against sign-off's at the fast corner, and the decap cells' capacitance and leakage |
-| `make handoff-excerpts` | short excerpts of the sign-off and own-check reports in `runs/handoff` |
+| `make deck-layout`, then `make extra-rules` and `make strict-antenna` | the kit's extra DRC rules and the strict antenna deck on a copy of the hand-off layout; run them after sign-off, since beside it they ran out of memory |
+| `make hold-cells`, `make hold-correlation`, `make decap-figures` | the records' tables: hold cells by endpoint class, the flow's hold slack against sign-off's, and the decap cells' capacitance and leakage |
+| `make handoff-excerpts SIGNOFF_NAME=...` | short excerpts of one grade's sign-off and own-check reports |
 
 The build folder is `build/`. CI runs `.ci/run`, which calls `make ci`.
