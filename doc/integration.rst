@@ -15,8 +15,7 @@ fast grade at 143.75 MHz. One layout serves both. It is built against the
 fast grade's constraints and signed off at the clocks of each grade.
 
 Every measured figure names the run that gave it. The runs are listed under
-Runs behind the figures, and the figures are kept in the tables so that the
-release run can replace them.
+Runs behind the figures.
 
 Hand-off views
 --------------
@@ -59,8 +58,8 @@ kit gives to -40 C. Sign-off extracts its own parasitics at each corner and
 reads the constraints in ``constraints/``, so the SPEF and the models are for
 integration and are not compared with sign-off by any check.
 
-The views of release 2.0 have not been written yet. They are written in the
-clone of the release run once it passes.
+The release 2.0 views were written by ``make views`` in the working tree,
+from the database whose DEF equals that of the release run.
 
 Pads
 ----
@@ -982,9 +981,12 @@ and every figure above comes from them unless another source is named.
      - SIGNOFF PASS with 29 checks, own checks passed, 2,872 s of sign-off
 
 Both runs were made in the working tree without the release bars. The
-release run in a clean clone follows and will be named here, with its
-hand-off views and the excerpts that ``make handoff-excerpts`` writes to
-``runs/handoff``. Pad and bond pad positions, pins, the spare cells and the
+release run ``release_2_0``, ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of commit ``4ed25d0``, rebuilt the same layout (DEF
+``2be99dd38667``) and gave the same verdicts, SIGNOFF PASS with 29 checks in
+each configuration and every own check passing, and the same figures. The
+excerpts in ``runs/handoff/fast`` and ``runs/handoff/standard`` come from
+that run. Pad and bond pad positions, pins, the spare cells and the
 decoupling figures are read from the layout's ``build/chakwal/final.def``, the
 bank clock leads and the number of the ready capture's clock delay cells
 from the clock-tree log of the same layout, and the placed cells per spare
