@@ -13,9 +13,10 @@ on one database.
 What is seen at the pads and registers is defined in the Chakwal-FSD
 interface, and this document does not repeat it. The RTL is frozen at
 commit ``d60e4df``; a later RTL change needs a reason from a report, a review
-finding or a failing test. Release 1.1 changed it once, to gate the clocks of
+finding or a failing test. Release 1.1 changed it to gate the clocks of
 registers that release 1.0's power report showed clocked while idle (see
-Clock gates).
+Clock gates), release 1.2 added the replay flag, and release 2.0 changed the
+ready capture and the BIST compare for the fast grade (see Speed grades).
 Figures marked as planned come from estimates and are replaced by measured
 figures from the runs.
 
@@ -62,12 +63,12 @@ Clocks
      - clocks
    * - ``core_clk``
      - north pad
-     - 8.695 ns (115 MHz)
+     - 8.695 ns (115 MHz), 6.956 ns (143.75 MHz) in the fast grade
      - 40 ns
      - core logic, SRAM ``A_CLK`` and ``A_BIST_CLK``
    * - ``core_clk_div2``
      - register ``divider`` on ``core_clk``, through ``u_clock_mux``
-     - 17.39 ns
+     - 17.39 ns, 13.912 ns in the fast grade
      - ``core_clk`` through the mux
      - east boundary registers, ready capture registers
    * - ``out_clk``
@@ -1184,6 +1185,9 @@ registers on port paths is judged by sign-off timing.
 Targets
 -------
 
+Measured figures are those of the release 2.0 run (``release_2_0``), fast
+grade first, then the standard grade on the same layout.
+
 .. list-table::
    :header-rows: 1
 
@@ -1192,69 +1196,73 @@ Targets
      - checked by
      - measured
    * - clock
-     - ``core_clk`` at 115 MHz, slow corner 1.08 V 125 C, hold also at the
-       fast corner
-     - sign-off timing, modes ``func`` and ``shift``
-     - functional mode: worst setup +0.744 ns (``out_ready``),
-       ``core_clk`` register paths +1.705 ns, scan inputs +2.52 ns; worst
-       hold +0.114 ns (release 1.2 run). In ``shift`` the scan-in latches
-       borrow time and read zero slack at their inputs
+     - ``core_clk`` at 143.75 MHz in the fast grade and 115 MHz in the
+       standard grade, slow corner 1.08 V 125 C, hold also at the fast
+       corner
+     - sign-off timing, modes ``func`` and ``shift``, in each grade's
+       configuration
+     - functional mode: worst setup +0.335 ns (bank 7 read data) and
+       +2.074 ns; ``out_ready`` +0.685 ns and +4.163 ns; worst hold
+       +0.126 ns at both. In ``shift`` the scan-in latches borrow time and
+       read zero slack at their inputs
    * - port budgets
      - as in Port budgets
      - sign-off timing
-     - met; port register skew within the sign-off bound (0.40 ns)
+     - met at both grades; port register skew within the sign-off bound,
+       the late-clocked ready capture registers listed apart
    * - scan
      - 16 chains shifting at 25 MHz
      - sign-off timing, mode ``shift``, and the scan shift simulation
-     - 16 chains of 111 to 385 flops, spare flops included; shift mode met
+     - 16 chains of 111 to 392 flops, spare flops included; shift mode met
        at every corner
    * - pinout and outline
      - as in Floorplan
-     - floorplan check in CI
+     - floorplan check
      - met; die 2,208 x 3,320 um
    * - throughput
      - at least 800 Mbps
      - ``workload``
-     - 800.0 Mbps (``workload``)
+     - 800.0 Mbps at both grades
    * - tag latency
      - at most 22 core cycles
-     - ``latency``, ``workload`` and the latency check
-     - 18.30 cycles in the bench, 19.51 with the east pad delay (release
-       1.2 run; the router waits for octet 5)
+     - ``latency``, ``workload`` and the latency check at each grade
+     - 18.84 cycles in the bench and 20.40 with the east pad delay at the
+       fast grade; 18.30 and 19.55 at the standard grade
    * - utilization
      - 52% at RTL freeze
-     - floorplan check in CI
-     - 52.5% placed, 54.3% routed (release 1.2 run, spare cells included)
+     - floorplan check
+     - 52.7% placed, 54.4% routed, spare cells included
    * - IR drop
      - 2% per rail at 1.25 times the peak workload, so 1.6% at the
        workload's power
-     - sign-off power grid and IR drop
-     - 0.34% (VDD), 0.33% (VSS) (release 1.2 run)
+     - sign-off power grid and IR drop, at each grade's workload
+     - 0.34% (VDD) and 0.36% (VSS) at the fast grade, 0.29% and 0.30% at
+       the standard grade
    * - current density
      - 60% of the LEF limit at 1.25 times the peak workload, pad
        connections included, so 48% at the workload's power
-     - current-density check
-     - worst 22.1% of the LEF limit (Metal1 rail of VSS); pad connections
-       at most 1.6% at 1.25 times (release 1.2 run)
+     - current-density check at each grade
+     - worst 26.6% and 21.2% of the LEF limit (Metal1 rail of VSS); pad
+       connections at most 1.8% and 1.6% at 1.25 times
    * - clock trunk
      - double width and spacing from the pad through the first buffer levels
      - clock trunk check
      - the four nets from the pad to the first branching net on the rule,
-       pin tapers aside (release 1.2 run)
+       pin tapers aside
    * - routing layers
      - signals Metal1 to Metal5, supply on Metal5, TopMetal1 and TopMetal2
-     - floorplan check in CI
+     - floorplan check
      - met (sign-off routing, floorplan check)
    * - memory BIST
      - March C- passes on every macro in final-netlist simulation
-     - ``bist`` on the final netlist
-     - passes in gate simulation of the final netlist; a stuck bit in bank 3 is reported as bank 3
+     - ``bist`` and the BIST check on the final netlist at each core period
+     - passes at 6.956 ns and 8.695 ns; a stuck bit in bank 3 is reported
+       as bank 3
    * - cells
      - about 20,500 planned, corrected from 31,000 at the first synthesis
      - first synthesis
-     - 19,652 logic cells at ten buffers in the base (115 more clock gates
-       than at RTL freeze), 19,575 in the new RTL of release 1.2, whose
-       layout keeps the base's cells and its 391 spares
+     - 19,952 logic cells at ten buffers, synthesized at 6.956 ns, with
+       391 spares in the layout
 
 Speed grades
 ------------
