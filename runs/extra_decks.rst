@@ -130,3 +130,19 @@ DECKS=build/decks_eco``, beside two whole sign-off runs:
    markers: PASS, 0 in 31 rules of build/decks_base/chakwal.lyrdb   (base, make strict-antenna)
    PASS  drc          3 of 3 items passed, 2645 s          (ECO, make extra-rules)
    markers: PASS, 0 in 31 rules of build/decks_eco/chakwal.lyrdb    (ECO, make strict-antenna)
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout (DEF sha256 ``2be99dd38667``, the release run's
+too). Both decks ran on a copy of the hand-off layout built in the working
+tree, with ``SIGNOFF_NAME=chakwal_fast DECKS=build/decks_v2``. A first try
+ran beside both grades' sign-off runs and ran the machine out of memory,
+which killed the fast grade's sign-off; the decks were stopped and run again
+after sign-off, the strict antenna deck beside the release run and the extra
+rules after it:
+
+.. code-block:: text
+
+   markers: PASS, 0 in 31 rules of build/decks_v2/chakwal.lyrdb   (make strict-antenna)
+   PASS  drc          3 of 3 items passed, 1977 s                  (make extra-rules)

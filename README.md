@@ -51,7 +51,7 @@ excerpts of both grades' reports are in `runs/handoff/`.
 | memory BIST | March C- passes on every macro in final-netlist simulation | passes | passes at 6.956 ns; a stuck bit in bank 3 is named | passes at 8.695 ns; the same |
 | scan | 16 chains shifting at 25 MHz | 16 chains | 16 chains of 111 to 392 flops (5,822) shift through | the same |
 | four-state reset | no control output unknown after reset | none | none, on the RTL, the synthesized and the final netlist | the same |
-| DRC and LVS | no violation, no waiver | clean | 0 markers, LVS clean | the same GDS |
+| DRC and LVS | no violation, no waiver | clean | 0 markers, LVS clean; the kit's extra rules and a strict antenna deck clean too (`runs/extra_decks.rst`) | the same GDS |
 | logic cells | about 31,000 estimated, corrected to about 20,500 at the first synthesis | 19,575 | 19,952 (5,790 registers) | |
 | spare cells | about 2%, clustered by region | 391 in 17 clusters | 391 (2.0%) in 17 clusters: west 12, channel 3, control 1, east 1 | |
 | outline | 2,208 x 3,320 um | 52.5% placed, 54.3% routed | the same outline; 52.7% placed, 54.4% routed | |
@@ -164,9 +164,6 @@ Open, weak or not run:
   timing. The views are written with the fast grade's constraints. The fast
   corner uses the banks' -55 C view, the nearest that the kit gives to
   -40 C.
-- The strict antenna deck passed on a copy of the release layout with 0
-  markers. The kit's extra DRC rules, which sign-off leaves out at this size,
-  were still running when this was written (`runs/extra_decks.rst`).
 
 ## Release 1.2
 
