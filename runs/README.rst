@@ -342,3 +342,21 @@ record of each run is in the file named in the first column.
      -
      -
      -
+   * - ``release_2_0``
+     - ``4ed25d0``, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``: one layout (DEF ``2be99dd38667``), ``SIGNOFF PASS`` in ``chakwal_fast`` and ``chakwal``, 29 checks each with the record, own checks pass at both grades
+     - +0.335 at 143.75 MHz (bank 7 read data; ``out_ready`` +0.685); +2.074 at 115 MHz; 0 in shift (scan-in latches borrow)
+     - 0
+     - +0.126 (func and shift, fast)
+     - 0
+     - 0
+     - 600,742
+   * - ``extra_decks``, release 2.0
+     - layout of ``release_2_0`` (DEF ``2be99dd38667``)
+     - the kit's extra DRC rules and the strict antenna deck on a copy of the hand-off layout
+     -
+     -
+     -
+     -
+     - 0; strict antenna 0
+     -
