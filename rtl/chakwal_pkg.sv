@@ -1,7 +1,12 @@
 package chakwal_pkg;
 
-  // buffer count, set from the first synthesis
+  // buffer count: 10 for Chakwal-FSD, 6 for the six-buffer derivative, chosen at build time by the define
+  // CHAKWAL_BUFFERS so that both products come from the same sources
+`ifdef CHAKWAL_BUFFERS
+  parameter int NUM_BUFFERS = `CHAKWAL_BUFFERS;
+`else
   parameter int NUM_BUFFERS = 10;
+`endif
   parameter int BUFFER_BITS = 4;
 
   // widest register field, the stream map
