@@ -11,6 +11,18 @@ module chakwal_tb;
   localparam int GRACE_CYCLES = 12;
   localparam real WATCHDOG_US = 2500.0;
 
+  // buffers picked by the runs, from the count and the reset stream map (buffer b on stream b mod 4)
+  localparam int SINGLE_STEP = NUM_BUFFERS / 4;
+  localparam int SECOND_ON_STREAM_1 = 1 + STREAMS;
+  localparam int BACKLOG_BUFFER = (2 + STREAMS < NUM_BUFFERS) ? 2 + STREAMS : NUM_BUFFERS - 1;
+
+  // idle timeout cuts of the rx run, one in each slot. a cut frame keeps its
+  // header and 64 octets, and sym_valid then stays low past the timeout.
+  localparam int CUTS = SLOTS_PER_BUFFER * NUM_BUFFERS;
+  localparam int CUT_SYMBOLS = 32 + 8 * 64;
+  localparam int CUT_GAP = 150;
+  localparam bit [31:0] CUT_TIMEOUT = 32'd64;
+
   logic sym_clk;
   logic [23:0] sym_data;
   logic sym_valid;
@@ -81,7 +93,24 @@ module chakwal_tb;
     board.core_period = core_period;
     board.sym_period = SYM_PERIOD;
     source = new(payload_random);
+    check_buffer_plan();
   end
+
+  // the runs need buffers 0 to 3, the second buffer of stream 1 and a spare for the stream-2 backlog
+  function automatic void check_buffer_plan();
+    int planned[4] = '{STREAMS - 1, 3 * SINGLE_STEP, SECOND_ON_STREAM_1, BACKLOG_BUFFER};
+    foreach (planned[i])
+      if (planned[i] < 0 || planned[i] >= NUM_BUFFERS)
+        board.fail($sformatf("bench plan: buffer %0d is outside the %0d buffers", planned[i], NUM_BUFFERS));
+    if (SINGLE_STEP < 1 || BACKLOG_BUFFER <= 2)
+      board.fail($sformatf("bench plan: %0d buffers are too few for the single and latency runs", NUM_BUFFERS));
+    if (SECOND_ON_STREAM_1 < NUM_BUFFERS && model.stream_of_buffer[SECOND_ON_STREAM_1] != 1)
+      board.fail($sformatf("bench plan: buffer %0d is not on stream 1 after reset", SECOND_ON_STREAM_1));
+    if (board.errors > 0) begin
+      $display("BENCH FAIL %s: no buffer plan for %0d buffers", test_name, NUM_BUFFERS);
+      $finish;
+    end
+  endfunction
 
   // clocks
 
@@ -365,6 +394,15 @@ module chakwal_tb;
     spi_write(address, data);
   endtask
 
+  // start a write the given number of core cycles after a rising edge of
+  // out_clk, so that writes started one cycle apart end a reset on opposite
+  // phases of the divided clock whatever the write latency
+  task automatic spi_write_on_phase(int phase, input bit [7:0] address, input bit [31:0] data);
+    @(posedge out_clk);
+    #(phase * core_period + 1.0);
+    spi_write(address, data);
+  endtask
+
   task automatic wait_source_empty();
     while (source.words_waiting() > 0 || source.gap_at.size() > 0 || gap_left > 0)
       @(posedge sym_clk);
@@ -496,10 +534,29 @@ module chakwal_tb;
   function automatic void check_plan();
     bit [7:0] offsets;
     bit [3:0] phases;
+    int backlog;
+    int per_buffer[NUM_BUFFERS];
     case (test_name)
-      "latency":
+      "latency": begin
         if (board.latency_samples < 4)
           board.fail($sformatf("run did not produce its case: %0d latency samples", board.latency_samples));
+        backlog = 0;
+        foreach (model.stored_frames[i])
+          if (model.stored_frames[i].buffer == BACKLOG_BUFFER && model.stored_frames[i].stream == 2)
+            backlog++;
+        if (backlog != 3)
+          board.fail($sformatf("run did not produce its case: %0d frames in buffer %0d on stream 2, planned 3",
+                               backlog, BACKLOG_BUFFER));
+      end
+      "single": begin
+        per_buffer = '{default: 0};
+        foreach (model.stored_frames[i])
+          if (model.stored_frames[i].stream == 0)
+            per_buffer[model.stored_frames[i].buffer]++;
+        for (int b = 0; b < 4; b++)
+          if (per_buffer[SINGLE_STEP * b] == 0)
+            board.fail($sformatf("run did not produce its case: no frame in buffer %0d on stream 0", SINGLE_STEP * b));
+      end
       "sync": begin
         expect_count(CNT_FLYWHEEL, 12);
         for (int tie = 1; tie <= 2; tie++)
@@ -524,7 +581,7 @@ module chakwal_tb;
         if (turns_checked < 8)
           board.fail($sformatf("run did not produce its case: %0d windows with every stream waiting", turns_checked));
       "rx": begin
-        expect_count(CNT_FILLED, 4);
+        expect_count(CNT_FILLED, 4 + CUTS);
         expect_frame(2, 1, 1);
       end
       "tx":
@@ -538,7 +595,7 @@ module chakwal_tb;
         expect_frame(3, 2, 3);
         expect_frame(4, 1, 1);
         expect_frame(5, 2, 3);
-        expect_frame(6, 5, 1);
+        expect_frame(6, SECOND_ON_STREAM_1, 1);
         expect_frame(7, 2, 0);
       end
       "bist": begin
@@ -705,7 +762,11 @@ module chakwal_tb;
     spi_write(ADDR_SCID, 32'h5A);
     map_channel(10, 0);
     map_channel(12, 2);
-    map_channel(16, 6);
+    map_channel(16, BACKLOG_BUFFER);
+
+    // below seven buffers only buffer 2 leaves reset on stream 2, so the backlog's second buffer is moved there
+    if (model.stream_of_buffer[BACKLOG_BUFFER] != 2)
+      spi_write(ADDR_STREAM_MAP, stream_map_with(BACKLOG_BUFFER, 2));
     ready_target[2] = 1'b0;
     lead_in(5, 12);
     source.cadu(next_frame(12));
@@ -723,13 +784,13 @@ module chakwal_tb;
     report_latency();
   endtask
 
-  // every buffer on stream 0
+  // every buffer on stream 0, four of them spread over the count
 
   task automatic run_single();
     spi_write(ADDR_STREAM_MAP, 32'h0);
     spi_write(ADDR_SCID, 32'h5A);
     for (int b = 0; b < 4; b++)
-      map_channel(10 + b, 2 * b);
+      map_channel(10 + b, SINGLE_STEP * b);
     lead_in(4, 10);
     for (int n = 0; n < 20; n++)
       source.cadu(next_frame(10 + random.below(4)));
@@ -875,7 +936,7 @@ module chakwal_tb;
     map_channel(9, 2, 0);
     map_channel(12, NUM_BUFFERS);
     map_channel(20, 1);
-    map_channel(21, 5);
+    map_channel(21, SECOND_ON_STREAM_1);
     spi_expect(ADDR_CHANNEL_MAP + 8'd12, 32'h100 | NUM_BUFFERS, "CHANNEL_MAP[12]");
     spi_expect(ADDR_CHANNEL_MAP + 8'd9, 32'h002, "CHANNEL_MAP[9]");
     source.defaults.derandomize = 0;
@@ -920,7 +981,7 @@ module chakwal_tb;
     source.cadu(settings);
     source.cadu(next_frame(2));
 
-    // stream 1 resumes once buffers 1 and 5 have dropped three frames
+    // stream 1 resumes once its two buffers have dropped three frames
     wait_symbol(octet_symbol(start, 200));
     ready_target[1] = 1'b1;
     spi_expect(ADDR_COUNTERS + CNT_DROP_FULL, 32'd3, "DROP_FULL with stream 1 stopped");
@@ -971,9 +1032,13 @@ module chakwal_tb;
 
   task automatic run_receive_reset();
     longint start[20];
+    longint cut_start[CUTS];
+    int buffer;
+    int slot;
+    int stream;
     cadu_settings settings;
     configure(4);
-    map_channel(15, 5);
+    map_channel(15, SECOND_ON_STREAM_1);
     lead_in(1, 10);
     for (int n = 1; n <= 19; n++) begin
       start[n] = source.appended;
@@ -1011,18 +1076,48 @@ module chakwal_tb;
     spi_write(ADDR_IDLE_TIMEOUT, 32'd0);
     stop_sym_clk(octet_symbol(start[16], 500), 3000 * core_period);
 
-    // frames 17 and 18 wait in buffer 5 behind stopped stream 1 while frame 19,
-    // in the buffer's third slot, is cut by a receive reset
+    // frames 17 and 18 wait in the second buffer of stopped stream 1 while
+    // frame 19, in the buffer's third slot, is cut by a receive reset
     wait_symbol(start[17]);
     ready_target[1] = 1'b0;
     spi_write_at(octet_symbol(start[19], 400), ADDR_CONTROL, 32'h1);
-    if (model.occupied[5] != 3)
-      board.fail($sformatf("run did not produce its case: buffer 5 holds %0d frames at the cut", model.occupied[5]));
+    if (model.occupied[SECOND_ON_STREAM_1] != 3)
+      board.fail($sformatf("run did not produce its case: buffer %0d holds %0d frames at the cut", SECOND_ON_STREAM_1,
+                           model.occupied[SECOND_ON_STREAM_1]));
     spi_write(ADDR_CONTROL, 32'h0);
     ready_target[1] = 1'b1;
+
+    // every slot of every buffer takes a frame cut by the idle timeout. each
+    // buffer's stream stops for its four frames, so that they fill slots 0 to 3
+    // in turn, and each cut frame follows one that search finds.
+    for (int cut = 0; cut < CUTS; cut++) begin
+      source.align(0, 64);
+      source.cadu(source.frame(21, 0));
+      cut_start[cut] = source.appended;
+      source.cadu(next_frame(20));
+      source.drop(CADU_SYMBOLS - CUT_SYMBOLS);
+      source.gap(CUT_GAP);
+    end
+    spi_write(ADDR_IDLE_TIMEOUT, CUT_TIMEOUT);
+    for (int cut = 0; cut < CUTS; cut++) begin
+      buffer = cut / SLOTS_PER_BUFFER;
+      slot = cut % SLOTS_PER_BUFFER;
+      stream = model.stream_of_buffer[buffer];
+      if (slot == 0) begin
+        map_channel(20, buffer);
+        ready_target[stream] = 1'b0;
+      end
+      wait_symbol(cut_start[cut] + CUT_SYMBOLS);
+      if (model.occupied[buffer] != slot + 1)
+        board.fail($sformatf("run did not produce its case: buffer %0d holds %0d frames at cut %0d, planned %0d",
+                             buffer, model.occupied[buffer], cut, slot + 1));
+      if (slot == SLOTS_PER_BUFFER - 1)
+        ready_target[stream] = 1'b1;
+    end
   endtask
 
-  // transmit reset with a backlog, then a stream remap with one stream stopped
+  // transmit reset with a backlog, a second one ended on the other out_clk phase,
+  // then a stream remap with one stream stopped
 
   task automatic run_transmit_reset();
     longint start;
@@ -1061,10 +1156,24 @@ module chakwal_tb;
     spi_write_at(octet_symbol(start, 500), ADDR_CONTROL, 32'h2);
     spi_expect(ADDR_STATUS, {24'd0, 8'b0000_1010}, "STATUS in transmit reset");
     ready_toggle_ppm = '{400000, 400000, 400000, 400000};
-    spi_write(ADDR_CONTROL, 32'h0);
+    spi_write_on_phase(0, ADDR_CONTROL, 32'h0);
     wait_drained(200.0);
     ready_toggle_ppm = '{0, 0, 0, 0};
     ready_target = 4'hF;
+
+    // a second transmit reset ended on the other out_clk phase, then a frame on every stream
+    spi_write(ADDR_CONTROL, 32'h2);
+    spi_write_on_phase(1, ADDR_CONTROL, 32'h0);
+    first = model.stored_frames.size();
+    for (int b = 0; b < 4; b++)
+      source.cadu(next_frame(10 + b));
+    wait_drained(100.0);
+    for (int b = 0; b < 4; b++) begin
+      expect_frame(first + b, b, b);
+      if (first + b < model.stored_frames.size() && !model.stored_frames[first + b].sent)
+        board.fail($sformatf("run did not produce its case: frame %0d on stream %0d after the second transmit reset was not sent",
+                             first + b, b));
+    end
 
     // buffer 3 on stream 1, frame A stopped part way, then buffer 3 moves to stream 0
     spi_write(ADDR_STREAM_MAP, stream_map_with(3, 1));
@@ -1151,7 +1260,7 @@ module chakwal_tb;
     ready_target = 4'hF;
     spi_write(ADDR_SCID, 32'h5A);
     for (int b = 0; b < 2; b++)
-      map_channel(10 + b, b + 4);
+      map_channel(10 + b, b + STREAMS);
   endtask
 
   // channel map and stream map rewritten in mid-frame
@@ -1170,7 +1279,7 @@ module chakwal_tb;
     spi_write_at(octet_symbol(start[3], 500), ADDR_STREAM_MAP, stream_map_with(2, 3));
     spi_write_at(octet_symbol(start[5], 500), ADDR_CHANNEL_MAP + 8'd31, 32'h001);
     spi_write_at(octet_symbol(start[7], 300), ADDR_STREAM_MAP, stream_map_with(2, 0));
-    spi_write(ADDR_CHANNEL_MAP + 8'd31, 32'h105);
+    map_channel(31, SECOND_ON_STREAM_1);
   endtask
 
   // replayed frames: skip the count check, leave the expected count and seen mark alone
