@@ -1,6 +1,6 @@
 # equivalence of the placed netlist with the RTL, proved as a chain of two jobs
 EQUIV_EXE := /usr/local/bin/eqcheck
-EQUIV_DIR := build/equiv
+EQUIV_DIR := build/equiv$(PRODUCT:chakwal%=%)
 EQUIV_SYNTH := $(EQUIV_DIR)/synth
 EQUIV_PLACE := $(EQUIV_DIR)/place
 EQUIV_ODB ?= $(RESULTS)/3_place.odb
@@ -31,7 +31,7 @@ equiv: equiv-place
 $(EQUIV_SYNTH)/in/net.v: $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_pads.v
 	rm -rf $(@D) && mkdir -p $(@D)/stages
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_REF_LIBS)) --all-boxes \
-	  --findings $(@D)/findings.txt -o $(@D)/ref.v $(RTL_FILES)
+	  --findings $(@D)/findings.txt $(addprefix -D,$(RTL_DEFINES)) -o $(@D)/ref.v $(RTL_FILES)
 	cp tools/equiv_pads.v $(@D)/pads.v
 	for stage in $(dir $(SYNTH_NETLIST))stages/*; do \
 	  case $$stage in \

@@ -26,7 +26,12 @@ set_keep_registers
 # the pads drive the ports, and placement rebuilds the buffer trees left here
 set_layout_estimate -no_port_buffers
 
-read_rtl -top $::env(SYNTH_TOP) -ignore_assertions {*}$::env(SYNTH_SOURCES)
+# the product's defines, such as the buffer count of the derivative
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$defines -ignore_assertions {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # every pad stays, also one whose input nothing reads yet
