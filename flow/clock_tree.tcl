@@ -129,11 +129,19 @@ proc corner_slack {pins corner path_delay} {
   return [worst_slack_line $report]
 }
 
-proc from_pins {pins corner} {
+proc from_pins {pins corner {path_delay max}} {
   with_output_to_variable report {
-    report_checks -path_delay max -corner $corner -from $pins -format end -group_path_count 1000
+    report_checks -path_delay $path_delay -corner $corner -from $pins -format end -group_path_count 1000
   }
   return [worst_slack_line $report]
+}
+
+proc tap_bank {buffer_input net} {
+  if {[$buffer_input getNet] ne "NULL"} {
+    $buffer_input disconnect
+  }
+  $buffer_input connect $net
+  estimate_parasitics -placement
 }
 
 proc clock_arrival {pin corner} {
@@ -274,6 +282,22 @@ foreach bank $banks {
   }
   if {$tap eq "NULL"} {
     utl::error FLW 933 "clock tree: no tree level gives $name [dict get $needed fast] ns of lead at fast and [dict get $needed slow] ns at slow"
+  }
+
+  # BANK_LEAD = balance: from the level that hold chose, earlier levels while the worse of read and input
+  # setup at slow still improves and the read data keep BANK_HOLD_TARGET of hold at fast
+  if {[env_var_exists_and_non_empty BANK_LEAD] && $::env(BANK_LEAD) eq "balance"} {
+    set balance [expr {min([from_pins $output_pins slow], [corner_slack $data_pins slow max])}]
+    foreach candidate [lrange $candidates [expr {[lsearch -exact $candidates $tap] + 1}] end] {
+      tap_bank $buffer_input $candidate
+      set worse [expr {min([from_pins $output_pins slow], [corner_slack $data_pins slow max])}]
+      if {$worse <= $balance || [from_pins $output_pins fast min] < $::env(BANK_HOLD_TARGET)} {
+        tap_bank $buffer_input $tap
+        break
+      }
+      set balance $worse
+      set tap $candidate
+    }
   }
   lappend bank_rows [list $name [sta::db_to_sta_pin [$buffer findITerm X]] $data_pins $output_pins $arrivals [$tap getName]]
   incr index

@@ -44,10 +44,17 @@ if {$channel < 2 * $halo_y + 20.0} {
 }
 set column [expr {$count * $bank_height + $groups * $channel + ($groups - 1) * $gap}]
 
-# the column stands east of centre, 70% of the spare width to the west
+# BANK_COLUMN_WEST sets the share of the spare width west of the column (the parent: 0.7, east of
+# centre), and BANK_COLUMN_SOUTH the share of the spare height south of it (centred if unset)
 set spare [expr {$core_right - $core_left - $bank_width - 2 * $halo_x}]
-set x [snap [expr {$core_left + 0.7 * $spare + $halo_x}] $core_left $site_width]
-set y [snap [expr {($core_bottom + $core_top - $column) / 2.0}] $core_bottom $row_height]
+set west_share [expr {[env_var_exists_and_non_empty BANK_COLUMN_WEST] ? $::env(BANK_COLUMN_WEST) : 0.7}]
+set x [snap [expr {$core_left + $west_share * $spare + $halo_x}] $core_left $site_width]
+if {[env_var_exists_and_non_empty BANK_COLUMN_SOUTH]} {
+  set y [snap [expr {$core_bottom + $least_margin + $::env(BANK_COLUMN_SOUTH) * ($core_top - $core_bottom - 2 * $least_margin - $column)}] \
+    $core_bottom $row_height]
+} else {
+  set y [snap [expr {($core_bottom + $core_top - $column) / 2.0}] $core_bottom $row_height]
+}
 
 # pins of the lower bank of a pair face up (MX), those of the upper one down (R0)
 set index 0
@@ -81,13 +88,17 @@ foreach name $banks {
 }
 
 # the correlator's adder trees gather at mid-height by the west pads, so the density is held down there,
-# short of the strip that the pad registers take
-set west_edge [expr {$x - $halo_x}]
-set pad_strip 20.0
-set middle [expr {($core_bottom + $core_top) / 2.0}]
-set reach [expr {($core_top - $core_bottom) / 4.0}]
-create_blockage -region [list [expr {$core_left + $pad_strip}] [expr {$middle - $reach}] $west_edge [expr {$middle + $reach}]] \
-  -max_density $::env(CORRELATOR_MAX_DENSITY)
+# short of the strip that the pad registers take; CORRELATOR_REGION gives the area where the floorplan differs
+if {[env_var_exists_and_non_empty CORRELATOR_REGION]} {
+  create_blockage -region $::env(CORRELATOR_REGION) -max_density $::env(CORRELATOR_MAX_DENSITY)
+} else {
+  set west_edge [expr {$x - $halo_x}]
+  set pad_strip 20.0
+  set middle [expr {($core_bottom + $core_top) / 2.0}]
+  set reach [expr {($core_top - $core_bottom) / 4.0}]
+  create_blockage -region [list [expr {$core_left + $pad_strip}] [expr {$middle - $reach}] $west_edge [expr {$middle + $reach}]] \
+    -max_density $::env(CORRELATOR_MAX_DENSITY)
+}
 
 # boundary registers beside their pads
 proc signal_driver {net} {

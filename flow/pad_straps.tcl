@@ -212,6 +212,40 @@ proc fingers {low high} {
   return $spans
 }
 
+# shapes of the net itself on a layer that overlap a height range, as spans in x
+proc own_spans {net layer y1 y2} {
+  set spans {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+# A grid stripe of the same net that ends inside or just beside a slit leaves a notch under the
+# spacing rule, so the span is cut at the stripe's edge and each part gets fingers of its own.
+proc strap_fingers {low high own spacing} {
+  set gap [ord::microns_to_dbu 3.0]
+  set pieces [fingers $low $high]
+  for {set index 1} {$index < [llength $pieces]} {incr index} {
+    set slit_low [lindex $pieces [expr {$index - 1}] 1]
+    set slit_high [lindex $pieces $index 0]
+    foreach span $own {
+      lassign $span start end
+      if {$end > $slit_low - $spacing && $end < $slit_high + $spacing && $end > $low && $end + $gap < $high} {
+        return [concat [strap_fingers $low $end $own $spacing] [strap_fingers [expr {$end + $gap}] $high $own $spacing]]
+      }
+      if {$start > $slit_low - $spacing && $start < $slit_high + $spacing && $start - $gap > $low && $start < $high} {
+        return [concat [strap_fingers $low [expr {$start - $gap}] $own $spacing] [strap_fingers $start $high $own $spacing]]
+      }
+    }
+  }
+  return $pieces
+}
+
 # TopVia2 arrays already placed in a height range, as spans in x
 proc via_spans {y1 y2 margin} {
   set spans {}
@@ -333,6 +367,7 @@ foreach inst [$block getInsts] {
   # The kit's I/O fillers obstruct 80 um of TopMetal1 whatever their own width, so the obstruction
   # reaches into the pad beside them. The router measures spacing to its edge, so no strap ends near one.
   set obstructions [obstruction_spans $inst $strap_layer $y1 $y2]
+  set own [own_spans $net $strap_layer $y1 $y2]
   set swire [odb::dbSWire_create $net ROUTED]
   set widths {}
   set cuts 0
@@ -341,7 +376,7 @@ foreach inst [$block getInsts] {
     if {$high - $low < $narrowest} {
       continue
     }
-    foreach finger [fingers $low $high] {
+    foreach finger [strap_fingers $low $high $own $spacing] {
       lassign $finger low high
       odb::dbSBox_create $swire $strap_layer $low $y1 $high $y2 STRIPE
       lappend widths [format %.2f [ord::dbu_to_microns [expr {$high - $low}]]]

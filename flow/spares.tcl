@@ -123,6 +123,12 @@ set trunk_boxes [list \
     [expr {max($pad_x, $west_edge) + $trunk_clearance}] [$core yMax]] \
   [list [expr {$west_edge - $trunk_clearance}] [expr {$middle - $trunk_clearance}] \
     [expr {$west_edge + $trunk_clearance}] $top_edge]]
+# SPARE_TRUNK = pad: where logic fills the core's full width north of the column, the trunk drops
+# straight from the pad, so only a band below the pad is kept clear
+if {[env_var_exists_and_non_empty SPARE_TRUNK] && $::env(SPARE_TRUNK) eq "pad"} {
+  set trunk_boxes [list [list [expr {$pad_x - $trunk_clearance}] [expr {$top_edge - $trunk_clearance}] \
+    [expr {$pad_x + $trunk_clearance}] [$core yMax]]]
+}
 
 # bins led by the registers of the SPI, the register file and the reset synchronizers
 set bin [dbu 50]
@@ -136,7 +142,20 @@ foreach inst [$block getInsts] {
   dict incr bin_votes $key [expr {$unit in {u_spi u_reg_file u_core_reset u_sym_reset} ? 1 : -1}]
 }
 
-proc field_of {x column_left column_right} {
+# With SPARE_NORTH_SOUTH set, the logic fields north and south of the column count apart, as where the
+# column leaves full-width fields at its ends
+set ::split_rows [expr {[env_var_exists_and_non_empty SPARE_NORTH_SOUTH] && $::env(SPARE_NORTH_SOUTH)}]
+set ::column_rows [list $column_bottom $column_top]
+
+proc field_of {x column_left column_right {y ""}} {
+  if {$::split_rows && $y ne ""} {
+    lassign $::column_rows bottom top
+    if {$y > $top} {
+      return north
+    } elseif {$y < $bottom} {
+      return south
+    }
+  }
   if {$x > $column_right} {
     return east
   } elseif {$x >= $column_left} {
@@ -154,7 +173,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [center $inst] x y
-  set region [field_of $x $column_left $column_right]
+  set region [field_of $x $column_left $column_right $y]
   set key [expr {$x / $bin}],[expr {$y / $bin}]
   if {$region eq "west" && [dict exists $bin_votes $key] && [dict get $bin_votes $key] > 0} {
     set region control
@@ -288,7 +307,7 @@ dict for {region share} $shares {
   set number 0
   foreach center $centers {
     lassign $center center_x center_y
-    set field [field_of $center_x $column_left $column_right]
+    set field [field_of $center_x $column_left $column_right $center_y]
     set best {}
     set best_cost inf
     for {set dx -$reach} {$dx <= $reach} {incr dx $step} {
@@ -299,8 +318,8 @@ dict for {region share} $shares {
         set cost [expr {abs($dx) + abs($y + $cluster_height / 2 - $center_y)}]
         if {$cost >= $best_cost || $x < [lindex $inner 0] || $y < [lindex $inner 1]
             || [lindex $box 2] > [lindex $inner 2] || [lindex $box 3] > [lindex $inner 3]
-            || [field_of $x $column_left $column_right] ne $field
-            || [field_of [lindex $box 2] $column_left $column_right] ne $field} {
+            || [field_of $x $column_left $column_right $y] ne $field
+            || [field_of [lindex $box 2] $column_left $column_right [lindex $box 3]] ne $field} {
           continue
         }
         set clear 1

@@ -7,21 +7,25 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
 
-# targets come from the flow's settings, or from the environment where a run overrides them
+# targets come from the product's flow settings, the last file first, or from the environment where a
+# run overrides them
 proc setting {name {default ""}} {
   if {[info exists ::env($name)]} {
     return $::env($name)
   }
-  set file [open flow/config.mk]
-  set text [read $file]
-  close $file
-  if {[regexp -line "^export $name *= *(.*)\$" $text -> value]} {
-    return [string trim $value]
+  set files [expr {[info exists ::env(FLOW_CONFIG_FILES)] ? $::env(FLOW_CONFIG_FILES) : "flow/config.mk"}]
+  foreach path [lreverse $files] {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[regexp -line "^export $name *= *(.*)\$" $text -> value]} {
+      return [string trim $value]
+    }
   }
   if {$default ne ""} {
     return $default
   }
-  error "flow/config.mk sets no $name"
+  error "[join $files { and }] set no $name"
 }
 
 proc result {item ok text} {
@@ -64,6 +68,19 @@ set band 2.0
 result utilization [expr {abs($utilization - $target) <= $band}] \
   [format "%.1f%% of a %.0f x %.0f um core, target %s%% within %.1f points" \
     $utilization [microns [$core dx]] [microns [$core dy]] $target $band]
+
+# outline as the product's settings fix it
+set die [$block getDieArea]
+set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set outline [setting DIE_AREA]
+set same_outline [expr {[llength $outline] == 4}]
+foreach actual $die_box wanted $outline {
+  if {$wanted eq "" || abs($actual - $wanted) > 0.005} {
+    set same_outline 0
+  }
+}
+result outline $same_outline [format "die %.2f x %.2f um (%.3f mm2), settings give %s" \
+  [microns [$die dx]] [microns [$die dy]] [expr {[microns [$die dx]] * [microns [$die dy]] / 1e6}] $outline]
 
 # banks inside the core, apart, and no cell inside a halo
 set intruders 0

@@ -1,0 +1,24 @@
+# six-buffer derivative: the parent's settings, with its own outline, bank column, spares and bank clock leads
+include $(DESIGN_HOME)/flow/config.mk
+
+# floorplan
+# The pad columns set the height, as in the parent. The width is the wider of 52% utilization and the
+# bank column with its halos and two routing strips, measured at the first global route.
+export TARGET_UTILIZATION = 49
+export DIE_AREA = 0 0 1776 3320
+export CORE_AREA = 360 362.88 1416 2959.74
+
+# bank column centred both ways, so that both strips carry channel traffic and logic fills both ends
+export BANK_COLUMN_WEST = 0.5
+export BANK_COLUMN_SOUTH = 0.5
+
+# spares: 15 clusters of 23 cells, 2% of the logic cells; the fields north and south of the column
+# count as regions of their own, and the trunk drops straight from its pad
+export SPARE_CLUSTERS = 15
+export SPARE_NORTH_SOUTH = 1
+export SPARE_TRUNK = pad
+
+# clock tree
+# Each bank's lead goes past the level that hold needs while the worse of its read and input setup at
+# slow still improves, since a lead chosen by hold alone left the read side the least margin.
+export BANK_LEAD = balance

@@ -1,0 +1,91 @@
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# usable share of each vertical layer after the global router's adjustment
+set usable [dict create Metal2 0.35 Metal4 0.85]
+
+# the bank column and its strips
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend banks $inst
+  }
+}
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $banks]
+set core [$block getCoreArea]
+set left [[lindex $banks 0] getBBox]
+set column_left [expr {[$left xMin] - [ord::microns_to_dbu $halo_x]}]
+set column_right [expr {[$left xMax] + [ord::microns_to_dbu $halo_x]}]
+set strips [dict create west [list [$core xMin] $column_left] east [list $column_right [$core xMax]]]
+
+# what a net carries between the column and the logic
+proc net_kind {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return clock
+  }
+  foreach term [$net getITerms] {
+    if {[[[$term getInst] getMaster] getType] eq "BLOCK"} {
+      return [expr {[$term isOutputSignal] ? "read" : "write"}]
+    }
+  }
+  return other
+}
+
+set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] > 0} {
+    dict set nets $net [list [net_kind $net] $guides]
+  }
+}
+
+# one cut across each bank at mid-height
+puts [format "%-8s %-5s %9s %9s %9s %9s %7s   %s" cut strip Metal2 Metal4 demand capacity use "read / write / clock / other"]
+set worst 0.0
+foreach bank $banks {
+  set box [$bank getBBox]
+  set cut [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {strip span} $strips {
+    lassign $span x0 x1
+    set count [dict create Metal2 0 Metal4 0]
+    set kinds [dict create read 0 write 0 clock 0 other 0]
+    dict for {net entry} $nets {
+      lassign $entry kind guides
+      set seen {}
+      foreach guide $guides {
+        set layer [[$guide getLayer] getName]
+        set area [$guide getBox]
+        if {![dict exists $count $layer] || [$area yMin] > $cut || [$area yMax] < $cut
+            || [$area xMax] <= $x0 || [$area xMin] >= $x1 || $layer in $seen} {
+          continue
+        }
+        lappend seen $layer
+        dict incr count $layer
+      }
+      if {[llength $seen] > 0} {
+        dict incr kinds $kind
+      }
+    }
+    set width [microns [expr {$x1 - $x0}]]
+    set capacity 0.0
+    dict for {layer share} $usable {
+      set capacity [expr {$capacity + floor($width / 0.48) * $share}]
+    }
+    set demand [expr {[dict get $count Metal2] + [dict get $count Metal4]}]
+    set use [expr {100.0 * $demand / max($capacity, 1.0)}]
+    set worst [expr {max($worst, $use)}]
+    puts [format "%-8.1f %-5s %9d %9d %9d %9.0f %6.1f%%   %s" [microns $cut] $strip [dict get $count Metal2] [dict get $count Metal4] \
+      $demand $capacity $use [join [dict values $kinds] { / }]]
+  }
+}
+puts [format "worst strip use %.1f%% of the usable vertical tracks (Metal2 at %.0f%%, Metal4 at %.0f%%)" $worst \
+  [expr {100 * [dict get $usable Metal2]}] [expr {100 * [dict get $usable Metal4]}]]
