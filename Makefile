@@ -1,12 +1,32 @@
 NUM_CORES := 8
 export NUM_CORES
 
+# Two products come from the same sources: Chakwal-FSD with ten buffers (PRODUCT=chakwal) and the
+# six-buffer derivative (PRODUCT=chakwal6), each with its own flow settings, build folder and hand-off.
+PRODUCT ?= chakwal
+ifeq ($(PRODUCT),chakwal)
 BUILD := build/flow
+FLOW_CONFIGS := flow/config.mk
+HANDOFF := build/chakwal
+GRADES := chakwal_fast chakwal
+RTL_DEFINES :=
+else ifeq ($(PRODUCT),chakwal6)
+BUILD := build/flow6
+FLOW_CONFIGS := flow/config.mk flow/chakwal6.mk
+HANDOFF := build/chakwal6
+GRADES := chakwal6_fast chakwal6
+RTL_DEFINES := CHAKWAL_BUFFERS=6
+else
+$(error PRODUCT is chakwal or chakwal6, not $(PRODUCT))
+endif
+FLOW_CONFIG := $(lastword $(FLOW_CONFIGS))
+export FLOW_CONFIG_FILES := $(FLOW_CONFIGS)
+
 export DESIGN_HOME := $(CURDIR)
 export WORK_HOME := $(CURDIR)/$(BUILD)
 export FLOW_HOME ?= /opt/orfs/flow
 
-include flow/config.mk
+include $(FLOW_CONFIG)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 FLOW_VARIANT := base
 RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -23,13 +43,13 @@ CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc))
 export FLOW_SDC ?= $(CURDIR)/constraints/flow.sdc
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pad_ring.tcl flow/tracks.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/floorplan.tcl flow/pad_ring.tcl flow/tracks.tcl \
   flow/route_layers.tcl flow/macros.tcl flow/pdn.tcl flow/pad_straps.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_SCRIPTS := flow/config.mk flow/legalize.tcl flow/post_global_place.tcl flow/spares.tcl \
+PLACE_SCRIPTS := $(FLOW_CONFIGS) flow/legalize.tcl flow/post_global_place.tcl flow/spares.tcl \
   $(wildcard flow/scan_stitch.tcl)
-CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/repair_setup.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/route_layers.tcl flow/repair_setup.tcl flow/decap.tcl
-ECO_SCRIPTS := flow/config.mk flow/route_layers.tcl flow/eco.tcl $(CONSTRAINT_FILES)
+CTS_SCRIPTS := $(FLOW_CONFIGS) flow/clock_tree.tcl flow/repair_setup.tcl
+ROUTE_SCRIPTS := $(FLOW_CONFIGS) flow/route_layers.tcl flow/repair_setup.tcl flow/decap.tcl
+ECO_SCRIPTS := $(FLOW_CONFIGS) flow/route_layers.tcl flow/eco.tcl $(CONSTRAINT_FILES)
 
 include tools/tools.mk
 include mk/checks.mk
@@ -42,7 +62,7 @@ $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 OPENROAD := openroad
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(OPENROAD_EXE)
 
 .PHONY: all synth floorplan place cts grt route eco final views signoff check_floorplan images clean FORCE
@@ -91,6 +111,13 @@ route: $(RESULTS)/5_route.def $(REPORTS)/5_route_summary.txt $(REPORTS)/5_route_
 $(RESULTS)/5_1_grt.odb: $(BUILD)/stamps/grt
 	$(ORFS) do-5_1_grt
 
+# vertical tracks that cross the strips beside the bank column, at mid-height of each bank
+.PHONY: strip-demand
+strip-demand: $(RESULTS)/5_1_grt.odb
+	ODB_FILE=$< $(OPENROAD_EXE) -exit scripts/strip_demand.tcl > $(REPORTS)/strip_demand.txt 2>&1 \
+	  || (tail -20 $(REPORTS)/strip_demand.txt; false)
+	@sed -n '/^cut /,$$p' $(REPORTS)/strip_demand.txt
+
 $(RESULTS)/5_route.odb: $(BUILD)/stamps/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -115,7 +142,7 @@ variant_results = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(1)
 die_size = $(shell awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(call variant_results,$(1))/6_final.def)
 
 define final_chain
-$(BUILD)/stamps/finish-$(1): $(call variant_results,$(1))/5_route.odb flow/config.mk
+$(BUILD)/stamps/finish-$(1): $(call variant_results,$(1))/5_route.odb $(FLOW_CONFIGS)
 
 $(call variant_results,$(1))/6_final.def: $(BUILD)/stamps/finish-$(1)
 	$$(ORFS) FLOW_VARIANT=$(1) do-finish
@@ -143,7 +170,6 @@ $(2)/final.gds: $(BUILD)/gds/$(1)/sealed.gds flow/fill.py
 	@cat $(BUILD)/gds/$(1)/fill.log
 endef
 
-HANDOFF := build/chakwal
 $(eval $(call final_chain,$(FINAL_VARIANT),$(HANDOFF)))
 
 $(HANDOFF)/synth.v: $(SYNTH_NETLIST)
@@ -152,8 +178,7 @@ $(HANDOFF)/synth.v: $(SYNTH_NETLIST)
 
 # One layout serves both grades: the fast grade's configuration judges it at 143.75 MHz and the standard
 # grade's at 115 MHz. SIGNOFF_NAME picks the grade of a single run and of the own checks.
-GRADES := chakwal_fast chakwal
-SIGNOFF_NAME ?= chakwal_fast
+SIGNOFF_NAME ?= $(firstword $(GRADES))
 SIGNOFF_HANDOFF ?= $(HANDOFF)
 final: $(SIGNOFF_HANDOFF)/synth.v $(SIGNOFF_HANDOFF)/final.def $(SIGNOFF_HANDOFF)/final.odb $(SIGNOFF_HANDOFF)/final.gds
 
@@ -163,6 +188,12 @@ SIGNOFF_FLAGS ?=
 .PHONY: $(addprefix signoff-,$(GRADES))
 signoff: final
 	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(addprefix signoff-,$(GRADES))
+
+# both products, one after the other, since four sign-off runs at once would not fit in memory
+.PHONY: signoff-products
+signoff-products:
+	$(MAKE) --no-print-directory PRODUCT=chakwal signoff
+	$(MAKE) --no-print-directory PRODUCT=chakwal6 signoff
 
 $(addprefix signoff-,$(GRADES)): signoff-%: final
 	@mkdir -p build/signoff
@@ -198,7 +229,8 @@ CHECK_ENV = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/3_place.def
 check_floorplan: $(RESULTS)/3_place.def
 	$(CHECK_ENV) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-images: $(BUILD)/images/place.png doc/layout.png
+LAYOUT_PICTURE := doc/layout$(PRODUCT:chakwal%=%).png
+images: $(BUILD)/images/place.png $(LAYOUT_PICTURE)
 
 $(BUILD)/images/%.png: $(RESULTS)/3_%.def
 	@mkdir -p $(@D)
@@ -211,14 +243,14 @@ $(BUILD)/images/route.png: $(SIGNOFF_HANDOFF)/final.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
-doc/layout.png: $(BUILD)/images/route.png
+$(LAYOUT_PICTURE): $(BUILD)/images/route.png
 	magick $< -resize 700x700 -colors 64 $@
 
 clean:
 	rm -rf $(BUILD)
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-VIEWS := build/views
+VIEWS := build/views$(PRODUCT:chakwal%=%)
 VIEW_CORNER_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib

@@ -1,16 +1,26 @@
-# continuous integration: function checks, the flow through placement, its checks and equivalence
-CI_OUT := build/ci
+# continuous integration: function checks, the flow through placement, its checks and equivalence,
+# for the parent and then for the six-buffer derivative
+CI_OUT := build/ci$(PRODUCT:chakwal%=%)
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/chakwal.toml
+SIGNOFF_CONFIG := signoff/$(lastword $(GRADES)).toml
+SIGNOFF_FAST_CONFIG := signoff/$(firstword $(GRADES)).toml
 
-SIGNOFF_FAST_CONFIG := signoff/chakwal_fast.toml
+# coverage and mutants run on the parent; the derivative's bench runs at both grades
+CI_FUNCTION_CHECKS_chakwal := lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS_chakwal6 := lock,design,bench
+CI_STEPS := ci-function ci-function-fast place check_floorplan ci-early ci-early-fast equiv
 
-.PHONY: ci ci-function ci-function-fast ci-early ci-early-fast
-ci: ci-function ci-function-fast place check_floorplan ci-early ci-early-fast equiv
-	@echo "ci: 7 passed, 0 failed"
+.PHONY: ci ci-product ci-function ci-function-fast ci-early ci-early-fast
+ci:
+	$(MAKE) --no-print-directory PRODUCT=chakwal ci-product
+	$(MAKE) --no-print-directory PRODUCT=chakwal6 ci-product
+	@echo "ci: $(words $(CI_STEPS) $(CI_STEPS)) passed, 0 failed"
+
+ci-product: $(CI_STEPS)
+	@echo "ci $(PRODUCT): $(words $(CI_STEPS)) passed"
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS_$(PRODUCT)) --out $(CI_OUT)/function
 
 # the bench at the fast grade's core period
 ci-function-fast:

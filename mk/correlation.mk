@@ -1,11 +1,11 @@
 # hold slack of the flow's extraction against sign-off's, at the fast corner
-HOLD_CORRELATION_BUILD ?= build/flow
-HOLD_CORRELATION_SIGNOFF ?= build/signoff/chakwal
+HOLD_CORRELATION_BUILD ?= $(BUILD)
+HOLD_CORRELATION_SIGNOFF ?= build/signoff/$(lastword $(GRADES))
 HOLD_CORRELATION_CORNER ?= fast_1p32V_m40C
 HOLD_CORRELATION_ODB ?= $(HOLD_CORRELATION_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FINAL_VARIANT)/5_route.odb
 HOLD_CORRELATION_FLOW_SPEF ?= $(HOLD_CORRELATION_BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FINAL_VARIANT)/eco_after.spef
 HOLD_CORRELATION_SIGNOFF_SPEF ?= $(HOLD_CORRELATION_SIGNOFF)/parasitics/$(HOLD_CORRELATION_CORNER).spef
-HOLD_CORRELATION_REPORT ?= build/reports/hold_correlation.txt
+HOLD_CORRELATION_REPORT ?= build/reports/$(PRODUCT)/hold_correlation.txt
 HOLD_CORRELATION_HOLD_REPORTS = $(foreach mode,func shift,\
   $(mode) $(HOLD_CORRELATION_SIGNOFF)/timing/$(mode)/$(HOLD_CORRELATION_CORNER)/hold.rpt)
 

@@ -3,7 +3,7 @@ PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 DECAP_PDK ?= $(PDK_ROOT)/ihp-sg13g2
 DECAP_DEF ?= $(SIGNOFF_HANDOFF)/final.def
-DECAP_REPORTS ?= build/reports
+DECAP_REPORTS ?= build/reports/$(PRODUCT)
 DECAP_REPORT := $(DECAP_REPORTS)/decap_figures.txt
 DECAP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 

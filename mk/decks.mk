@@ -1,5 +1,5 @@
 # rule decks that sign-off leaves out, run on a copy of the hand-off layout in the background
-DECKS := build/decks
+DECKS := build/decks$(PRODUCT:chakwal%=%)
 KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DECK_LAYOUT := $(DECKS)/layout
 ANTENNA_GDS ?= $(DECK_LAYOUT)/final.gds

@@ -1,6 +1,6 @@
 # hold cells of every stage, from this build or another build folder of the flow
-HOLD_CELLS_BUILD ?= build/flow
-HOLD_CELLS_REPORT ?= build/reports/hold_cells.txt
+HOLD_CELLS_BUILD ?= $(BUILD)
+HOLD_CELLS_REPORT ?= build/reports/$(PRODUCT)/hold_cells.txt
 HOLD_CELLS_RESULTS = $(HOLD_CELLS_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)
 HOLD_CELLS_STAGES = 3_place=$(HOLD_CELLS_RESULTS)/$(FLOW_VARIANT)/3_place.odb \
   4_1_cts=$(HOLD_CELLS_RESULTS)/$(FLOW_VARIANT)/4_1_cts.odb \

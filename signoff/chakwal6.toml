@@ -1,0 +1,21 @@
+include = ["signoff/chakwal6.limits.toml", "signoff/chakwal_common.toml"]
+design = "design6.json"
+patience = 4
+
+# the routed layout as a database, because a DEF read with the kit's cell and macro views alone loses the pads
+[files]
+synth = "build/chakwal6/synth.v"
+odb = "build/chakwal6/final.odb"
+gds = "build/chakwal6/final.gds"
+
+# the main rules, as at a release, which leaves the extra ones out above 10,000 cells
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
