@@ -444,3 +444,86 @@ constraints, setup at the slow corner and hold at the fast corner.
        boundary registers) and +0.356 ns (``ready_q`` to the arbiter).
      - Sign-off of the fast and standard configurations. The fast-grade
        run record.
+
+Release 2.1
+-----------
+
+Release 2.1 adds Chakwal-FSD-6, a pin-compatible derivative with six
+buffers on a narrower die (Chakwal-FSD specification, Six-buffer
+derivative). Rows D6-1 to D6-4 give the faults found in the plan for it
+before work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - D6-1
+     - serious
+     - The bench named buffers by number. At six buffers ``single`` maps
+       VCID 13 to buffer 6, which does not exist, so its frames are dropped
+       and the run keeps 12 of its 20 frames. ``latency`` maps VCID 16 to
+       buffer 6 as well, so the stream-2 backlog of the DR-5 case is halved
+       and the run still passes, on a weaker case (9 frames stored, 3
+       dropped for their VCID).
+     - Every buffer number in the bench comes from ``NUM_BUFFERS`` or the
+       reset stream map. ``single`` spreads its four buffers over the count
+       (0, 2, 4, 6 at ten, 0 to 3 at six) and checks a stored frame in each.
+       ``latency`` takes buffer 6 where the reset map puts it on stream 2
+       and otherwise moves buffer ``NUM_BUFFERS`` - 1 to stream 2 with a
+       ``STREAM_MAP`` write, and checks three frames in it. A time-zero check
+       fails a count that leaves the plan short of buffers. At ten buffers
+       every run's log is release 2.0's.
+     - The bench at six and ten buffers at both periods, coverage and
+       mutants at both counts (six: 99.8 % of lines, 98.5 % of branches,
+       29 of 30 mutants once ``rx`` cut a frame into every slot). With the
+       ``STREAM_MAP`` write left out at six, ``latency`` fails its plan
+       check.
+   * - D6-2
+     - serious
+     - A die-area ceiling of 5,760,000 um2 allows a core of 1,014 um at
+       most, but the column of six banks with its halos and a 200 um guard
+       needs 1,035 um, and the 52% width (996 um) leaves about 160 um
+       beside the 834 um column for all traffic between the channels and
+       the logic.
+     - The width is the wider of 52% utilization and the bank column with
+       two routing strips budgeted in tracks. The locked ceiling is
+       6,000,000 um2. The die is 1,776 x 3,320 um (5.896 mm2), a core of
+       1,056 um with strips of 110.8 um each side of the column.
+     - The project's floorplan check at the derivative's outline (outline,
+       utilization 50.2 % against 49 % within two points). The
+       ``die_area_um2`` goal of both derivative configurations.
+   * - D6-3
+     - serious
+     - The banks block Metal1 to Metal4 and Metal5 runs east-west, so every
+       wire between the channels and the logic runs north-south on Metal2
+       and Metal4 in the strips beside the column. With the parent's 70/30
+       placement the east strip (about 73 um) would carry all read data
+       alone, over its capacity.
+     - The column is centred both ways, so both strips carry traffic and
+       logic fills full-width fields at both ends. Demand per strip was
+       measured at global route before the outline was fixed, and the
+       router ended with one track of overflow on one edge and no
+       violation after detailed routing, so the read wiring was left as it
+       is. A core 30 um wider did not lower the worst cut, because the
+       placer filled the wider strip with cells.
+     - The strip demand table of the derivative's run record, global-route
+       overflow and detailed-route violations, and sign-off timing at the
+       fast grade.
+   * - D6-4
+     - moderate
+     - Two products share one checkout. The flow settings fix the ten-bank
+       outline and 17 spare clusters, both parent configurations read the
+       parent's hand-off, a bank-lead rule changed in the shared clock-tree
+       script would move the parent's leads, and ``NUM_BUFFERS`` was a
+       package parameter that no design file could set.
+     - The define ``CHAKWAL_BUFFERS`` gives the package default. The
+       derivative has its own flow settings, which include the parent's and
+       override them, its own build folder, hand-off and design files, and
+       its bank-lead rule is a setting that the parent leaves unset.
+     - ``make final`` of the parent at the head gives release 2.0's DEF
+       (2be99dd38667).

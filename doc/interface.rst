@@ -9,8 +9,11 @@ storage streams carry the buffered frames to the station recorder over a
 counters, and starts memory BIST.
 
 Everything here is seen at the chip's pads. Names in ``code`` are ports,
-registers or fields. ``NUM_BUFFERS`` is 10 in this design; every rule below
-holds for any value from 6 to 10.
+registers or fields. ``NUM_BUFFERS`` is 10 in Chakwal-FSD and 6 in the
+six-buffer derivative Chakwal-FSD-6, which is otherwise the same chip. The
+rules below are written for any value from 6 to 10, but only 6 and 10 are
+built and verified. At 8 buffers the slot count is a power of two and the
+RTL's range test on slot numbers fails, so that count is not supported.
 
 Ports
 -----

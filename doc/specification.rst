@@ -1556,6 +1556,174 @@ does. The BIST simulation with a faulty bank runs at the grade's core
 period. ``make signoff`` builds the layout once and runs the sign-off of both
 configurations, each followed by the project's checks.
 
+Six-buffer derivative
+---------------------
+
+Chakwal-FSD-6 is a lower-cost, pin-compatible version of the chip with six
+buffers instead of ten. Each buffer is still one 512x64 bank of four frames,
+so the chip holds 24 frames instead of 40. Function, throughput, tag latency,
+the registers, the interface contract, the pinout and pad ring and both speed
+grades are those of Chakwal-FSD. The RTL, model and testbench are shared. The
+define ``CHAKWAL_BUFFERS`` sets the package default of ``NUM_BUFFERS`` (10
+when it is not given), and the derivative's design files pass
+``CHAKWAL_BUFFERS=6`` to the RTL and the testbench. The top module stays
+``chakwal``.
+
+.. list-table:: What differs from Chakwal-FSD
+   :header-rows: 1
+
+   * - item
+     - Chakwal-FSD
+     - Chakwal-FSD-6
+   * - ``NUM_BUFFERS``, ``BUFFERS`` register
+     - 10
+     - 6
+   * - frames held
+     - 40
+     - 24
+   * - ``BIST_RESULT``, used ``STREAM_MAP`` fields
+     - bits 9 to 0, buffers 0 to 9
+     - bits 5 to 0, buffers 0 to 5
+   * - channel map entries that drop their frames (``DROP_VCID``)
+     - buffer 10 to 15
+     - buffer 6 to 15
+   * - die
+     - 2,208 x 3,320 um
+     - 1,776 x 3,320 um
+   * - sign-off configurations
+     - ``chakwal``, ``chakwal_fast``
+     - ``chakwal6``, ``chakwal6_fast``
+
+Storage per stream
+~~~~~~~~~~~~~~~~~~
+
+A stream whose ready stays low keeps its frames in its own buffers. Once
+they are full, further frames of the channels mapped to those buffers are
+dropped and counted in ``DROP_FULL``, while the other streams go on. At the
+full input rate a frame takes about 10.3 us (8,224 bits at 800 Mbps). The
+host can give a stream more buffers with ``STREAM_MAP``.
+
+.. list-table:: Buffers and frames of each stream with the reset stream map (buffer b on stream b mod 4)
+   :header-rows: 1
+
+   * - stream
+     - Chakwal-FSD
+     - Chakwal-FSD-6
+   * - 0
+     - buffers 0, 4, 8: 12 frames, about 123 us
+     - buffers 0, 4: 8 frames, about 82 us
+   * - 1
+     - buffers 1, 5, 9: 12 frames, about 123 us
+     - buffers 1, 5: 8 frames, about 82 us
+   * - 2
+     - buffers 2, 6: 8 frames, about 82 us
+     - buffer 2: 4 frames, about 41 us
+   * - 3
+     - buffers 3, 7: 8 frames, about 82 us
+     - buffer 3: 4 frames, about 41 us
+
+Outline
+~~~~~~~
+
+The pad columns set the height, 3,320 um as in the parent. The width is the
+wider of two figures, 52% core utilization and the bank column with its
+halos and two routing strips. The banks block Metal1 to Metal4 and Metal5
+runs east-west, so every wire between the channels and the logic runs
+north-south on Metal2 and Metal4 in the strips beside the column.
+
+.. list-table:: Core and die width (measured at the derivative's first floorplan)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core height, as in the parent
+     - 2,596.86 um
+   * - standard cells of the synthesized netlist, registers at the size of
+       their scan twins, buffers aside (17,950 logic cells)
+     - 456,029 um2
+   * - SRAM, 6 x 150,102 um2
+     - 900,614 um2
+   * - core width at 52%, (0.456 + 0.901) mm2 / 0.52 / 2,596.86 um
+     - 1,005 um
+   * - bank column, 784.48 um and two 25 um halos
+     - 834.48 um
+   * - two routing strips of 110.76 um, sized by the vertical tracks that
+       cross them (next table)
+     - 221.52 um
+   * - core width, the wider figure, on the site grid
+     - 1,056.00 um
+   * - die width, core plus 2 x 360 um of ring, pads, bond pad and seal ring
+     - 1,776 um
+   * - die
+     - 1,776 x 3,320 um, 5.896 mm2, 19.6% below the parent
+   * - utilization at the floorplan
+     - 49.5%
+
+The strips were measured at the derivative's global route. Each strip holds
+230 tracks on each of Metal2 and Metal4. The router keeps 35% of Metal2 and
+85% of Metal4 for signals, about 2.5 tracks per um. Read data are captured
+beside the bank pins and multiplexed by pair in the channel, so no raw read
+bit crosses a strip. What crosses are the multiplexed read words, the
+write, address and BIST buses, the bank enables, clocks, scan and the wires
+of the logic that the placer puts in the strips.
+
+.. list-table:: Vertical tracks crossing the strips at mid-height of each bank, global route of the signed-off layout
+   :header-rows: 1
+
+   * - bank (cut, um)
+     - west strip
+     - east strip
+   * - 0 (991.5)
+     - 89 of 277, 32%
+     - 16 of 275, 6%
+   * - 1 (1,302.9)
+     - 173, 62%
+     - 178, 65%
+   * - 2 (1,504.2)
+     - 212, 77%
+     - 211, 77%
+   * - 3 (1,815.5)
+     - 304, 110%
+     - 259, 94%
+   * - 4 (2,016.9)
+     - 281, 101%
+     - 156, 57%
+   * - 5 (2,328.2)
+     - 52, 19%
+     - 197, 72%
+
+Two cuts of the west strip exceed the usable share, which the router meets
+by detours into the neighbouring gcells. It ended with one track of overflow
+on one gcell edge, and detailed routing with no violation. A core 30 um wider
+did not lower the worst cut, because the placer filled the wider strip with
+cells. The read wiring was therefore left as it is.
+
+Floorplan
+~~~~~~~~~
+
+The column of three mirrored pairs is 1,528 um tall with 120 um channels. It
+is centred across the core and up its height, so both strips carry traffic
+and the logic has full-width fields of about 510 um at both ends. The
+receive path (FIFO, correlator, sync and aligner) sits in the north field
+near the west pads. The lower placement density that the parent sets for the
+correlator stays where the parent's rule puts it, west of the column at
+mid-height, which in the derivative is the west strip. The correlator was
+placed in the north field at the normal density and routed clean there. The
+router's VCID tables fill the south field. The buffer control and read
+capture lie in the channels and strips, the register file and SPI in the
+west strip, and the output port beside the east pads. A column at the south
+end with all logic north was also tried. It routed as well but gave 0.22 ns
+less setup at global route, because the south banks lie far from the logic
+that writes them.
+
+Other settings follow the parent: ring, mesh and bank straps, the clock
+trunk rule, 16 scan chains (107 to 347 flops), March C- BIST over six banks,
+15 spare clusters of 23 cells by region (2% of the logic cells), decap fill,
+one hold ECO and a GDS with seal ring and fill. Each bank's clock lead is
+taken past the level that hold needs for as long as the worse of its read
+and input setup at the slow corner still improves. The parent keeps its
+hold-only rule.
+
 References
 ----------
 
