@@ -146,3 +146,18 @@ rules after it:
 
    markers: PASS, 0 in 31 rules of build/decks_v2/chakwal.lyrdb   (make strict-antenna)
    PASS  drc          3 of 3 items passed, 1977 s                  (make extra-rules)
+
+Release 2.1
+-----------
+
+Chakwal-FSD-6 is a new layout (DEF sha256 ``7fd3b10b09cb``, the release
+runs' too). Both decks ran on a copy of its hand-off layout built in the
+working tree, with ``PRODUCT=chakwal6``, which puts them in
+``build/decks6``: the extra rules beside the bench and mutant runs of the
+bench work, and the strict antenna deck beside a release run. The
+ten-buffer chip's layout is release 2.0's, whose decks are above.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2714 s                  (make extra-rules PRODUCT=chakwal6)
+   markers: PASS, 0 in 31 rules of build/decks6/chakwal.lyrdb     (make strict-antenna PRODUCT=chakwal6, 38 minutes)

@@ -33,6 +33,40 @@ chakwal-eco,setup_slack_ns,0
 chakwal-eco,synth_cells,20639
 chakwal-eco,timed_endpoints,43811
 chakwal-eco,wire_length_um,2.44159e+06
+chakwal6,bench_tag_latency_cycles,18.3
+chakwal6,bench_throughput_mbps,800
+chakwal6,bench_traffic_end_ns,1.9912e+06
+chakwal6,bench_traffic_start_ns,25118.3
+chakwal6,cell_area_um2,533552
+chakwal6,core_area_um2,2.74228e+06
+chakwal6,die_area_um2,5.89632e+06
+chakwal6,excepted_endpoints,11442
+chakwal6,exceptions,11
+chakwal6,hold_slack_ns,0.125971
+chakwal6,max_delays_ns,48.695
+chakwal6,period_ns,8.695
+chakwal6,power_mw,55.3059
+chakwal6,setup_slack_ns,0
+chakwal6,synth_cells,18836
+chakwal6,timed_endpoints,38682
+chakwal6,wire_length_um,1.99217e+06
+chakwal6_fast,bench_tag_latency_cycles,18.84
+chakwal6_fast,bench_throughput_mbps,800
+chakwal6_fast,bench_traffic_end_ns,1.9912e+06
+chakwal6_fast,bench_traffic_start_ns,25118.3
+chakwal6_fast,cell_area_um2,533552
+chakwal6_fast,core_area_um2,2.74228e+06
+chakwal6_fast,die_area_um2,5.89632e+06
+chakwal6_fast,excepted_endpoints,11442
+chakwal6_fast,exceptions,11
+chakwal6_fast,hold_slack_ns,0.125971
+chakwal6_fast,max_delays_ns,46.956
+chakwal6_fast,period_ns,6.956
+chakwal6_fast,power_mw,63.6207
+chakwal6_fast,setup_slack_ns,0
+chakwal6_fast,synth_cells,18836
+chakwal6_fast,timed_endpoints,38682
+chakwal6_fast,wire_length_um,1.99217e+06
 chakwal_fast,bench_tag_latency_cycles,18.84
 chakwal_fast,bench_throughput_mbps,800
 chakwal_fast,bench_traffic_end_ns,1.9912e+06
