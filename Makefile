@@ -256,17 +256,26 @@ VIEW_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 VIEW_CORNER_LIBS_fast = $(FAST_LIB_FILES)
 
-views: $(VIEWS)/chakwal.gds $(VIEWS)/chakwal_slow.lib $(VIEWS)/chakwal_typ.lib $(VIEWS)/chakwal_fast.lib
+views: $(VIEWS)/chakwal.gds $(VIEWS)/chakwal_slow.lib $(VIEWS)/chakwal_typ.lib $(VIEWS)/chakwal_fast.lib \
+  $(VIEWS)/chakwal_func.sdc
 
 $(VIEWS)/chakwal.gds: $(SIGNOFF_HANDOFF)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/chakwal_%.lib: $(SIGNOFF_HANDOFF)/final.odb scripts/write_views.tcl $(CONSTRAINT_FILES)
+$(VIEWS)/chakwal_%.lib: $(SIGNOFF_HANDOFF)/final.odb scripts/write_views.tcl scripts/view_constraints.tcl $(CONSTRAINT_FILES)
 	@mkdir -p $(@D)
 	CORNER=$* CORNER_LIBS="$(VIEW_CORNER_LIBS_$*)" ODB_FILE=$< VIEWS=$(VIEWS) VIEW_SDC=constraints/func_fast.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS)/views_$*.log; false)
+
+$(VIEWS)/chakwal_func.sdc: $(SIGNOFF_HANDOFF)/final.odb scripts/write_views.tcl $(CONSTRAINT_FILES)
+	@mkdir -p $(@D)
+	CORNER=constraints CORNER_LIBS="$(VIEW_CORNER_LIBS_slow)" ODB_FILE=$< VIEWS=$(VIEWS) VIEW_SDC=constraints/func_fast.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS)/views_constraints.log 2>&1 \
+	  || (tail -20 $(VIEWS)/views_constraints.log; false)
+
+include mk/views.mk
 
 include mk/ci.mk
 include mk/decks.mk
