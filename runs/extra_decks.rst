@@ -161,3 +161,14 @@ ten-buffer chip's layout is release 2.0's, whose decks are above.
 
    PASS  drc          3 of 3 items passed, 2714 s                  (make extra-rules PRODUCT=chakwal6)
    markers: PASS, 0 in 31 rules of build/decks6/chakwal.lyrdb     (make strict-antenna PRODUCT=chakwal6, 38 minutes)
+
+That build machine was shut down before its commits were pushed. Both decks
+ran again on the replacement machine, on a copy of the hand-off layout that
+``make final PRODUCT=chakwal6`` rebuilt at commit ``007f5ce`` (DEF
+``7fd3b10b09cb``, GDS sha256 ``c62516ec29cc``), beside the release run and
+CI, which slowed them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3798 s                  (make extra-rules PRODUCT=chakwal6, 63 minutes)
+   markers: PASS, 0 in 31 rules of build/decks6/chakwal.lyrdb     (make strict-antenna PRODUCT=chakwal6, 51 minutes)
