@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. Slack
 is at the slow corner (1.08 V, 125 C) unless the row says otherwise; WNS and
 TNS are for ``core_clk``, hold is the worst hold slack over all clocks. A
-record of each run is in the file named in the first column.
+record of each run is in the file named in the first column. The release 2.1
+rows name commits of a build machine that was shut down before they were
+pushed; the last one's sources landed as ``f4469a3`` to ``f3861d2``
+(``runs/derivative_six.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -359,4 +362,103 @@ record of each run is in the file named in the first column.
      -
      -
      - 0; strict antenna 0
+     -
+   * - ``derivative_six``, candidate A
+     - ``1c18f77`` settings, column at the south end (``BANK_COLUMN_SOUTH=0``)
+     - global route of Chakwal-FSD-6, fast grade's constraints; worst strip cut 95.7% (east)
+     - +0.543 (global route)
+     - 0
+     - -1.125 (before the hold ECO)
+     - 1 track on 1 edge
+     -
+     -
+   * - ``derivative_six``, candidate C
+     - ``1c18f77`` settings, core 1,086 um, 4 threads
+     - global route; worst strip cut 111.6% (west), not lower than B's
+     - +0.482 (global route)
+     - 0
+     - -0.263 (before the hold ECO)
+     - 1 track on 1 edge
+     -
+     -
+   * - ``derivative_six``, candidate B, first full flow
+     - ``1c18f77`` less the pad-strap fix
+     - detailed route clean; the hold ECO's reroute left one TopMetal1 spacing marker on VSS (pad-strap slit beside a grid stripe), stopped
+     - +0.763 (global route)
+     - 0
+     - +0.258 (global route, before the ECO)
+     - 1 track on 1 edge
+     - 1
+     -
+   * - ``derivative_six``, candidate B
+     - ``1c18f77`` (DEF ``7fd3b10b09cb``)
+     - ``make signoff PRODUCT=chakwal6 SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS`` in ``chakwal6_fast`` and ``chakwal6``, 29 checks each, own checks pass
+     - +0.718 at 143.75 MHz (ready capture; bank 0 read data +0.723); +2.462 at 115 MHz
+     - 0
+     - +0.126 (func, fast)
+     - 0
+     - 0
+     - 533,552
+   * - ``rebuild_2_0``
+     - ``1c18f77``, working tree
+     - ``make final`` of the ten-buffer chip: release 2.0's DEF ``2be99dd38667``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release_2_1``, first try
+     - ``5ba76c4``, clean clone beside the locked files
+     - ``make signoff PRODUCT=chakwal6 SIGNOFF_FLAGS=--release``: one layout (DEF ``7fd3b10b09cb``), ``SIGNOFF PASS`` in ``chakwal6_fast`` and ``chakwal6``, 30 checks each with the lock and the record, own checks pass; two control mutants left at 115 MHz, so the bench was improved and the release run repeated; then ``make final`` of the parent: DEF ``2be99dd38667``
+     - +0.718 at 143.75 MHz (``out_ready`` to the ready capture; bank 0 read data +0.723); +2.462 at 115 MHz; 0 in shift (scan-in latches borrow)
+     - 0
+     - +0.126 (func, fast)
+     - 0
+     - 0
+     - 533,552
+   * - ``extra_decks``, release 2.1
+     - Chakwal-FSD-6's layout (DEF ``7fd3b10b09cb``)
+     - the kit's extra DRC rules and the strict antenna deck on a copy of the derivative's hand-off layout
+     -
+     -
+     -
+     -
+     - 0; strict antenna 0
+     -
+   * - ``release_2_1``, first complete try
+     - ``1b56323``, clean clone beside the locked files (commit lost with its build machine)
+     - ``make signoff-products SIGNOFF_FLAGS=--release``: the parent (DEF ``2be99dd38667``, release 2.0's) and Chakwal-FSD-6 (DEF ``7fd3b10b09cb``), ``SIGNOFF PASS`` in all four configurations, 30 checks each with the lock and the record, own checks pass at both grades of both
+     - parent +0.335 at 143.75 MHz, +2.074 at 115 MHz; derivative +0.718 and +2.462
+     - 0
+     - +0.126 (func, fast), both products
+     - 0
+     - 0
+     - 600,742 and 533,552
+   * - ``rebuild_2_1``
+     - working tree with the sources of ``007f5ce``, replacement build machine
+     - ``make final`` and ``make final PRODUCT=chakwal6``: DEFs ``2be99dd38667`` and ``7fd3b10b09cb``; the extra decks on the derivative's copy pass again
+     -
+     -
+     -
+     -
+     - 0; strict antenna 0
+     -
+   * - ``release_2_1``
+     - ``007f5ce``, clean clone beside the locked files
+     - ``make signoff-products SIGNOFF_FLAGS=--release``: the parent (DEF ``2be99dd38667``, release 2.0's) and Chakwal-FSD-6 (DEF ``7fd3b10b09cb``), ``SIGNOFF PASS`` in all four configurations, 30 checks each with the lock and the record, own checks pass at both grades of both
+     - parent +0.335 at 143.75 MHz, +2.074 at 115 MHz; derivative +0.718 and +2.462
+     - 0
+     - +0.126 (func, fast), both products
+     - 0
+     - 0
+     - 600,742 and 533,552
+   * - ``handoff_views``
+     - ``7e209b9``, working tree
+     - ``make views`` and ``make check-views`` for both products: east arcs and parasitics in the timing views, 244 items pass a product
+     -
+     -
+     -
+     -
+     -
      -
