@@ -477,9 +477,11 @@ before work started.
        and otherwise moves buffer ``NUM_BUFFERS`` - 1 to stream 2 with a
        ``STREAM_MAP`` write, and checks three frames in it. A time-zero check
        fails a count that leaves the plan short of buffers. At ten buffers
-       every run's log is release 2.0's.
+       every run keeps release 2.0's case and figures, and ``rx`` and
+       ``tx`` gain cases (an idle-timeout cut in every slot, a transmit
+       reset released on each ``out_clk`` phase).
      - The bench at six and ten buffers at both periods, coverage and
-       mutants at both counts (six: 99.8 % of lines, 98.5 % of branches,
+       mutants at both counts (six: 99.8% of lines, 98.5% of branches,
        29 of 30 mutants once ``rx`` cut a frame into every slot). With the
        ``STREAM_MAP`` write left out at six, ``latency`` fails its plan
        check.
@@ -487,7 +489,8 @@ before work started.
      - serious
      - A die-area ceiling of 5,760,000 um2 allows a core of 1,014 um at
        most, but the column of six banks with its halos and a 200 um guard
-       needs 1,035 um, and the 52% width (996 um) leaves about 160 um
+       needs 1,035 um, and the 52% width (996 um in the plan, 1,005 um
+       measured) leaves about 160 um
        beside the 834 um column for all traffic between the channels and
        the logic.
      - The width is the wider of 52% utilization and the bank column with
@@ -495,7 +498,7 @@ before work started.
        6,000,000 um2. The die is 1,776 x 3,320 um (5.896 mm2), a core of
        1,056 um with strips of 110.8 um each side of the column.
      - The project's floorplan check at the derivative's outline (outline,
-       utilization 50.2 % against 49 % within two points). The
+       utilization 50.2% against 49 % within two points). The
        ``die_area_um2`` goal of both derivative configurations.
    * - D6-3
      - serious

@@ -22,8 +22,10 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` from the database and
 GDS of the hand-off that sign-off judges, the layout that ``make final``
-leaves in ``build/chakwal``. The LEF, netlist, SPEF and SDC are written in
-the session that makes the slow Liberty.
+leaves in ``build/chakwal``. Each timing model is written in a session of its
+own, with only its corner's libraries loaded, so that no view takes another
+corner's delays. The LEF, netlist and SPEF are written in the session that
+makes the slow model, and the SDC in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -43,23 +45,54 @@ the session that makes the slow Liberty.
    * - ``chakwal.spef``
      - parasitics from the kit's extraction rules, which hold one model
    * - ``chakwal_func.sdc``
-     - the fast grade's functional constraints as the timer read them
-   * - ``views_slow.log``, ``views_typ.log``, ``views_fast.log``
+     - the fast grade's functional constraints as the timer read them,
+       board driving cells and loads included
+   * - ``views_slow.log``, ``views_typ.log``, ``views_fast.log``,
+       ``views_constraints.log``
      - the log of each session
 
 The timing models and the SDC are written with the fast grade's functional
 constraints, the grade that the layout is built for, so the SDC carries a
 6.956 ns ``core_clk``. A system of the standard grade sets ``core_clk`` to
 8.695 ns and ``core_clk_div2`` and ``out_clk`` to 17.39 ns in its own
-constraints. The models and the SDC are written with a zero input
-transition on every input, so the board's driving cell is not counted into
-the arcs. The fast model uses the banks' view at -55 C, the nearest that the
-kit gives to -40 C. Sign-off extracts its own parasitics at each corner and
-reads the constraints in ``constraints/``, so the SPEF and the models are for
-integration and are not compared with sign-off by any check.
+constraints. Each model is timed with the extracted parasitics read back from
+SPEF, from an ideal edge at every input: the board's driving cells are left
+out and the input transition is zero, so a system adds its own drivers. The
+fast model uses the banks' view at -55 C, the nearest that the kit gives to
+-40 C.
 
-The release 2.0 views were written by ``make views`` in the working tree,
-from the database whose DEF equals that of the release run.
+Every arc of the east port is related to the ``core_clk`` pin. The east
+registers and ``out_clk`` run on ``core_clk_div2``, which the functional
+constraints create inside the die, and a timing model can only name a clock
+that enters at a pin. For the models alone, ``constraints/views/model.sdc``
+also roots the divided clock at the ``core_clk`` pin and leaves out the
+``out_clk`` clock, which only references the port delays. ``out_data``,
+``out_valid``, ``out_sof``, ``out_err`` and ``out_stream`` then carry
+clock-to-output arcs from the rising edge of ``core_clk``, ``out_ready``
+carries setup and hold against it, and ``out_clk`` carries one
+``rising_edge`` arc whose rise and fall are its two edges. Each of these arcs
+holds on every second rising edge of ``core_clk`` only, the one that starts
+an ``out_clk`` cycle, which a Liberty model cannot state. The east port is
+source-synchronous, so a system times the data against ``out_clk`` at the
+pins, with the budgets under Port budgets.
+
+``make check-views`` checks each model against the routed database, timed at
+the model's corner in a session of the same recipe. Every port that the
+functional constraints time must have an arc. The clock-to-output delays of
+``out_data[0]``, ``out_valid``, ``out_clk`` and ``spi_miso`` at 10 pF must match
+within 0.02 ns, the interpolation error of the pad's table, and the setup
+and hold of ``sym_data[0]`` and ``out_ready[0]`` within 0.005 ns. The typical
+and fast delays must lie below the slow model's. A missing file or an
+unparsed line fails. Given the slow model in place of the fast one, the check
+fails on 24 items. Sign-off extracts its own parasitics at each corner and
+reads the constraints in ``constraints/``, so the models are compared with
+the project's own timing of the same layout and not with sign-off's reports.
+
+The views of both products were written by ``make views`` at commit
+``7e209b9`` in the working tree, from databases whose DEFs equal those of
+the release run ``release_2_1`` (``2be99dd38667`` and ``7fd3b10b09cb``).
+Views written before that commit, those of release 2.0 among them, have no
+east arcs and no parasitics (``runs/handoff_views.rst``).
 
 Pads
 ----
@@ -956,6 +989,193 @@ or when a spare flop is missing from a ``core_clk`` chain of
 ``scan_chains.txt`` or is not on the ungated clock and the core reset. On
 this layout all 476 spare inputs and flop D pins are on ties.
 
+Six-buffer derivative
+---------------------
+
+Chakwal-FSD-6 is the same chip with six buffers on a narrower die (Chakwal-FSD
+specification, Six-buffer derivative). It drops into the parent's socket and
+board. Everything in these notes holds for it except what this section gives.
+Its figures come from the derivative's sign-off runs, listed at the end of
+the section.
+
+.. list-table:: Chakwal-FSD-6 against Chakwal-FSD
+   :header-rows: 1
+
+   * - item
+     - Chakwal-FSD
+     - Chakwal-FSD-6
+   * - die with seal ring and fill
+     - 2,208 x 3,320 um
+     - 1,776 x 3,320 um
+   * - signal pads, supply pads, order and sides
+     - 60 signal, ten supply pairs
+     - the same
+   * - north and south pad pitch
+     - 196 um, first pad centre at x = 418 um
+     - 142 um, first pad centre at x = 391 um
+   * - west and east pad columns
+     - as under Pads
+     - the same positions
+   * - ``BUFFERS`` register
+     - 10
+     - 6
+   * - frames held, and per stream with the reset stream map
+     - 40: 12, 12, 8, 8
+     - 24: 8, 8, 4, 4
+   * - ``BIST_RESULT``
+     - bits 9 to 0
+     - bits 5 to 0
+   * - hand-off views
+     - ``make views``, ``build/views``
+     - ``make views PRODUCT=chakwal6``, ``build/views6``
+
+Bond-out
+~~~~~~~~
+
+The west and east pad columns and their bond pads stand at the same heights
+as in the parent, so the side wire bonds keep their order and lengths. On
+the north and south sides the eight pads of each row keep their order, at a
+pitch of 142 um. The bond pads lie in front of their pads as in the parent.
+
+.. list-table:: North and south pad centres of Chakwal-FSD-6 (x in um, from ``build/chakwal6/final.def``)
+   :header-rows: 1
+
+   * - x
+     - north
+     - south
+   * - 391
+     - ``iovdd``
+     - ``iovdd``
+   * - 533
+     - ``rst_n``
+     - ``spi_sck``
+   * - 675
+     - ``vdd``
+     - ``vdd``
+   * - 817
+     - ``core_clk``
+     - ``spi_cs_n``
+   * - 959
+     - ``vss``
+     - ``spi_mosi``
+   * - 1,101
+     - ``test_mode``
+     - ``vss``
+   * - 1,243
+     - ``scan_en``
+     - ``spi_miso``
+   * - 1,385
+     - ``iovss``
+     - ``iovss``
+
+Storage and a stalled stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the reset stream map a stopped stream 2 or 3 holds four frames, about
+41 us of full-rate input for its channels, before their frames are dropped
+and counted in ``DROP_FULL``. Streams 0 and 1 hold eight frames each. A
+recorder that stops one stream for longer than that should be given more
+buffers with ``STREAM_MAP`` before the pass, for example buffers 4 and 5 on
+streams 2 and 3.
+
+Power, clocks and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The supplies, clocks, port budgets, ready capture, tag latency limit, test
+mode and BIST procedure are the parent's. BIST runs March C- on six banks in
+about 5,200 core cycles, as in the parent, since the banks are tested side by
+side.
+
+.. list-table:: Figures of Chakwal-FSD-6 at each grade
+   :header-rows: 1
+
+   * - figure
+     - fast grade (143.75 MHz)
+     - standard grade (115 MHz)
+   * - core power at the workload, pads aside
+     - 19.77 mW
+     - 17.01 mW
+   * - total power with the 10 pF board loads
+     - 63.62 mW
+     - 55.31 mW
+   * - static IR drop, worst rail
+     - 0.38%
+     - 0.31%
+   * - current density, worst segment; pad connections
+     - 30.2% of the LEF limit; 1.9%
+     - 25.4%; 1.6%
+   * - tag latency at the pads
+     - 20.33 core cycles
+     - 19.49 core cycles
+   * - worst functional setup at slow, hold at every corner
+     - +0.718 ns, +0.126 ns
+     - +2.462 ns, +0.126 ns
+
+Each bank is clocked from ``clknet_2_0_0``, two tree levels above the one
+that hold alone needs, 1.07 ns (bank 0) to 1.61 ns (bank 5) ahead of the
+registers at the slow corner on placement estimates. The ready capture
+registers take their clock through two or three delay cells.
+
+The scan chains are 16, as in the parent, over 5,185 flops (107 to 347 a
+chain). The chain description is
+``build/flow6/results/ihp-sg13g2/chakwal/base/scan_chains.txt``, in the same
+format.
+
+Spare cells of Chakwal-FSD-6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries 345 spare cells, 15 clusters of the parent's 23-cell
+kit, about 2% of its 17,950 logic cells. Its column leaves full-width logic
+fields north and south, which count as regions of their own, and only a band
+80 um either side of the ``core_clk`` pad is kept clear for the trunk, which
+drops from the pad straight into the north field.
+
+.. list-table:: Regions and cluster centres (um, from the derivative's final layout)
+   :header-rows: 1
+
+   * - region
+     - area
+     - clusters
+     - centres
+   * - ``north``
+     - north of the column: symbol capture, FIFO, correlator, sync
+     - 5
+     - (1328, 2525), (718, 2545), (485, 2701), (636, 2757), (718, 2757)
+   * - ``south``
+     - south of the column: the router's VCID tables
+     - 3
+     - (603, 507), (855, 669), (528, 753)
+   * - ``west``
+     - the strip west of the column
+     - 2
+     - (446, 1000), (451, 1732)
+   * - ``control``
+     - bins of the west strip led by SPI, register file and reset registers
+     - 1
+     - (418, 1864)
+   * - ``channel``
+     - the width of the column between its ends: the channels
+     - 2
+     - (863, 1643), (938, 2167)
+   * - ``east``
+     - the strip east of the column: arbiter, read mux and east port
+     - 2
+     - (1363, 1595), (1364, 2179)
+
+Runs behind the derivative's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's layout has the DEF sha256 ``7fd3b10b09cb``. The release
+run ``release_2_1``, ``make signoff-products SIGNOFF_FLAGS=--release`` in a
+clean clone of commit ``007f5ce``, built that layout and gave SIGNOFF PASS
+under the release bars in ``chakwal6_fast`` and ``chakwal6``, 30 checks
+each, with every own check passing (``runs/release_2_1.rst``). The figures in
+this section come from it. The working tree's ``--record`` runs of the same
+layout gave the same figures (``runs/derivative_six.rst``), and the excerpts
+in ``runs/handoff6/fast`` and ``runs/handoff6/standard`` come from the
+release run. Pad positions and the spare clusters are read from the
+layout's DEF, and the bank clock leads from its clock-tree log.
+
 Runs behind the figures
 -----------------------
 
@@ -986,7 +1206,11 @@ clean clone of commit ``4ed25d0``, rebuilt the same layout (DEF
 ``2be99dd38667``) and gave the same verdicts, SIGNOFF PASS with 29 checks in
 each configuration and every own check passing, and the same figures. The
 excerpts in ``runs/handoff/fast`` and ``runs/handoff/standard`` come from
-that run. Pad and bond pad positions, pins, the spare cells and the
+that run. Release 2.1's run ``release_2_1``, at commit ``007f5ce``, rebuilt
+the same layout and signed it off again with the release bars in both
+configurations, with the same figures, and its excerpts equal release
+2.0's file for file.
+Pad and bond pad positions, pins, the spare cells and the
 decoupling figures are read from the layout's ``build/chakwal/final.def``, the
 bank clock leads and the number of the ready capture's clock delay cells
 from the clock-tree log of the same layout, and the placed cells per spare

@@ -1562,7 +1562,7 @@ Six-buffer derivative
 Chakwal-FSD-6 is a lower-cost, pin-compatible version of the chip with six
 buffers instead of ten. Each buffer is still one 512x64 bank of four frames,
 so the chip holds 24 frames instead of 40. Function, throughput, tag latency,
-the registers, the interface contract, the pinout and pad ring and both speed
+the registers, the interface contract, the pinout and pad order and both speed
 grades are those of Chakwal-FSD. The RTL, model and testbench are shared. The
 define ``CHAKWAL_BUFFERS`` sets the package default of ``NUM_BUFFERS`` (10
 when it is not given), and the derivative's design files pass
@@ -1600,7 +1600,7 @@ Storage per stream
 A stream whose ready stays low keeps its frames in its own buffers. Once
 they are full, further frames of the channels mapped to those buffers are
 dropped and counted in ``DROP_FULL``, while the other streams go on. At the
-full input rate a frame takes about 10.3 us (8,224 bits at 800 Mbps). The
+full input rate a frame takes about 10.24 us (8,192 bits at 800 Mbps). The
 host can give a stream more buffers with ``STREAM_MAP``.
 
 .. list-table:: Buffers and frames of each stream with the reset stream map (buffer b on stream b mod 4)

@@ -5,8 +5,8 @@ Reading the Liberty models that ``make views`` wrote for release 2.1 showed
 that the east port had no timing. ``out_data``, ``out_valid``, ``out_sof``,
 ``out_err`` and ``out_stream`` carried no arc at all, ``out_ready`` no setup
 or hold, and ``out_clk`` two arcs related to itself, one of them a falling
-edge with negative delays. The views of releases 2.0 and 2.1 up to commit
-``7e209b9`` have this fault. No layout or sign-off figure depends on the
+edge with negative delays. The views of releases 2.0 and 2.1 written before
+commit ``7e209b9`` have this fault. No layout or sign-off figure depends on the
 views.
 
 Causes

@@ -12,18 +12,73 @@ check. An SPI port holds the configuration, the channel map and the
 counters, and starts memory BIST. One layout serves two grades: the standard
 grade runs the core at 115 MHz, the fast grade at 143.75 MHz.
 
-![routed layout](doc/layout.png)
+Chakwal-FSD-6 is a lower-cost, pin-compatible derivative with six frame
+buffers instead of ten, on a die 19.6% smaller, built from the same sources
+with the define `CHAKWAL_BUFFERS=6` (specification, Six-buffer derivative).
+Function, throughput, tag latency, registers, pinout, pad order and both
+grades are the parent's; it holds 24 frames instead of 40, and its `BUFFERS`
+register reads 6.
 
-This is release 2.0, commit `4ed25d0`. Its layout is built for the
-fast grade and signed off at both core clocks on the same GDS. The die is
-2,208 x 3,320 um with seal ring and fill, 60 signal pads and ten supply
-pairs. Earlier releases rebuild from their own commits with `make final` in
-a clean clone, to the DEF of their release runs: release 1.2's base at
-`b42af13` (DEF `6bb01def23f6`) and its metal-only ECO at `d7377ea`
-(`1a9db702b15e`), release 1.1 at `a36b68f` and release 1.0 at `db77c81`.
-The 1.2 rebuilds were run again for this release (`runs/release_2_0.rst`).
+| Chakwal-FSD, 2,208 x 3,320 um | Chakwal-FSD-6, 1,776 x 3,320 um |
+|---|---|
+| ![routed layout of Chakwal-FSD](doc/layout.png) | ![routed layout of Chakwal-FSD-6](doc/layout6.png) |
+
+This is release 2.1, commit `007f5ce`. It adds Chakwal-FSD-6 and signs off
+both products at that commit, each on one GDS at both grades. Chakwal-FSD's
+layout is release 2.0's: at `007f5ce` its `make final` gives release 2.0's
+DEF `2be99dd38667`. The commits after `007f5ce` fix the hand-off timing
+views and change documents and records, and change no layout or sign-off
+input. The parent's die is 2,208 x 3,320 um and the derivative's
+1,776 x 3,320 um, both with seal ring and fill, 60 signal pads and ten
+supply pairs. Earlier releases rebuild from their own commits with
+`make final` in a clean clone, to the DEF of their release runs: release 2.0
+at `4ed25d0` (DEF `2be99dd38667`), release 1.2's base at `b42af13`
+(`6bb01def23f6`) and its metal-only ECO at `d7377ea` (`1a9db702b15e`),
+release 1.1 at `a36b68f` and release 1.0 at `db77c81`.
 
 ## Targets and results
+
+### Chakwal-FSD-6, release 2.1
+
+Every figure comes from the release run `release_2_1`:
+`make signoff-products SIGNOFF_FLAGS=--release` in a clean clone of
+`007f5ce` beside the locked files, which built each product once and gave
+**SIGNOFF PASS** under the release bars in all four configurations, 30
+checks each with the lock and the record, each followed by the project's
+own checks, which passed (`runs/release_2_1.rst`). The derivative's layout
+has the DEF `7fd3b10b09cb`. Excerpts of both grades' reports are in
+`runs/handoff6/`.
+
+| target | specification | fast grade | 115 MHz |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS `--release` in `chakwal6_fast` and `chakwal6`, own checks passing, one GDS | yes (30 checks) | yes, same GDS (30 checks) |
+| `core_clk` register setup, slow | at least +0.10 ns at 143.75 MHz | +0.723 ns (bank 0 read data) | +2.462 ns |
+| functional worst setup, ports included | at least +0.10 ns at 143.75 MHz | +0.718 ns (`out_ready` to the ready capture) | +2.462 ns |
+| hold, both modes, every corner | at least +0.10 ns | +0.126 ns | +0.126 ns |
+| die area | at most 6,000,000 um2, planned about 1,776 x 3,320 um | 1,776 x 3,320 um, 5,896,320 um2 | the same GDS |
+| tag latency at the pads | at most 22 core cycles | 20.33 cycles (18.84 in the bench) | 19.49 cycles (18.30) |
+| throughput | 800 Mbps | 800.0 Mbps | 800.0 Mbps |
+| core power at the workload | no more than the parent's, 21.50 mW fast and 18.44 mW at 115 MHz | 19.77 mW (63.62 mW with pads) | 17.01 mW (55.31 mW) |
+| static IR drop, each rail | at most 1.6% | 0.38% | 0.31% |
+| current density, pads included | at most 48% | 30.2% (Metal1 of VSS); pads 1.9% | 25.4%; pads 1.6% |
+| clock trunk | double width and spacing from the pad through the first buffer levels | three nets on the rule | the same layout |
+| memory BIST | March C- on every bank in final-netlist simulation | six banks pass; a stuck bit in bank 3 is named | the same at 8.695 ns |
+| scan | 16 chains shifting at 25 MHz | 16 chains of 107 to 347 flops (5,185) | the same |
+| DRC and LVS | no violation, no waiver | 0 markers, LVS clean; the kit's extra rules and a strict antenna deck clean too (`runs/extra_decks.rst`) | the same GDS |
+| logic cells | about 17,500, ceiling 35,000 | 17,950 (25,833 placed) | |
+| spare cells | about 2% by region | 345 (1.9%) in 15 clusters: north 5, south 3, west 2, east 2, channel 2, control 1 | |
+| utilization | 49% at the outline | 50.2% placed, 52.3% routed | |
+| mutants and coverage, bench alone | 26 of 30, 14 of 20; 90% | 29/30, 19/20; 99.8% / 98.5% | the same |
+
+The derivative's core power is taken at the same workload, which at six
+buffers spreads its 64 VCIDs over six buffers instead of ten.
+
+### Chakwal-FSD, release 2.0 layout, signed off again in release 2.1
+
+The ten-buffer chip's layout is unchanged since release 2.0. The release
+2.1 run rebuilt it at `007f5ce` to the same DEF and gave SIGNOFF PASS with
+the release bars in `chakwal_fast` and `chakwal`, 30 checks each, the own
+checks passing, with the same figures as below.
 
 Every release 2.0 figure comes from its release run, `release_2_0`:
 `make signoff SIGNOFF_FLAGS=--release` in a clean clone, which built the
@@ -32,7 +87,6 @@ configurations, `chakwal_fast` (143.75 MHz) and `chakwal` (115 MHz), each
 followed by the project's own checks, which passed (`runs/release_2_0.rst`).
 The clone lay outside the folder that holds the locked files, so its lock
 check read N/A; `signoff run --only lock` passes at `4ed25d0` beside them.
-The commits after `4ed25d0` change only documents and records.
 Slack is at the slow corner (1.08 V, 125 C), hold at every corner. Short
 excerpts of both grades' reports are in `runs/handoff/`.
 
@@ -79,6 +133,99 @@ and 90 registers of the BIST compare's byte lanes. Sign-off's `synth_cells`
 netlist but the ten SRAMs and the twenty supply pads. The routed layout holds
 29,346 placed cells, the 391 spares among them, and the hold ECO added 347
 delay cells, none on the `out_ready` pads.
+
+## Release 2.1
+
+Closed in release 2.1:
+
+- Chakwal-FSD-6 (specification, Six-buffer derivative; review rows D6-1 to
+  D6-4; `runs/derivative_six.rst`). The define `CHAKWAL_BUFFERS` sets the
+  package default of `NUM_BUFFERS`, so both products come from the same
+  RTL, model and bench. The derivative has its own design files, sign-off
+  configurations, flow settings (`flow/chakwal6.mk`), build folder and
+  hand-off; the parent's build is untouched and rebuilds to release 2.0's
+  DEF at the head.
+- The bench takes every buffer number from the count or the reset stream
+  map. `single` keeps 20 of 20 frames at six buffers (12 before), and
+  `latency` moves a second buffer to stream 2 there, so the DR-5 backlog is
+  as strong at six as at ten. At ten every run keeps its release 2.0 case
+  and figures, 800.0 Mbps and 18.84 / 18.30 cycles, and `rx` and `tx`
+  gain the cases below.
+- The `rx` run ends with a frame cut by the idle timeout in every slot,
+  which catches the survivor that the six-buffer draw left at
+  `rtl/frame_buffer.sv` line 409. The `tx` run releases a transmit reset on
+  each `out_clk` phase, which catches the arbiter's quarter count mutant
+  (`rtl/stream_arbiter.sv` line 250) that had survived at 115 MHz.
+- Outline from measurement: the width is the wider of 52% utilization
+  (1,005 um of core) and the bank column with two strips of 110.76 um. The
+  strips' track demand was measured at global route (`make strip-demand`),
+  the column is centred both ways, and three candidates were judged at
+  global route with placed timing and pictures.
+- Bank clock leads in the derivative go past the level that hold needs while
+  the worse of read and input setup still improves: the banks' read data
+  keep +0.723 ns at the fast grade, against +0.335 ns in the parent.
+- Pad straps cut their span at a same-net grid stripe that would leave a
+  notch in a slit (the derivative's south VSS strap).
+- The four sign-off configurations take what they share from
+  `signoff/chakwal_common.toml`, and `make signoff-products` signs off both
+  products in turn; the ten-buffer chip is signed off again at the release
+  commit with the grown bench.
+- CI runs both products: 14 steps.
+- Hand-off timing views (`runs/handoff_views.rst`, commit `7e209b9`, after
+  the release run; the layouts are unchanged). The models of releases 2.0
+  and 2.1 had no arc on the east port's outputs and no setup or hold on
+  `out_ready`, were timed on pin loads without the extracted parasitics, and
+  counted the board's driving cell into every arc. Every east arc is now
+  related to the `core_clk` pin, the parasitics are read back from SPEF, and
+  the driving cells are left out. `make check-views` compares each corner's
+  model with the routed database timed at that corner; it passes for both
+  products and fails with the slow model given as the fast one.
+
+Open, weak or not run in release 2.1:
+
+- At eight buffers the slot count is a power of two and the RTL's range
+  test on slot numbers (`rtl/frame_buffer.sv`, lines 200 and 223) always
+  fails, so the count of eight is not supported, though the interface's
+  rules are written for 6 to 10. Only 6 and 10 are built and verified.
+- The west strip beside banks 3 and 4 carries 110% and 101% of the tracks
+  that the router's adjustments leave. Global routing ended with one track
+  of overflow and detailed routing clean, but a metal-only change there has
+  little room.
+- In the derivative the correlator's lower placement density stays where
+  the parent's rule puts it, west of the column at mid-height, which is the
+  west strip there; the correlator itself sits in the north field at the
+  normal density. It routed clean, and `CORRELATOR_REGION` can move the
+  area in a later layout.
+- The design files give the bench 40 s. Its twelve runs took 28 to 36 s
+  together in each of the four configurations with four runs at a time
+  (`signoff run -j 4 --only design,bench`) and nothing else running, and
+  41 to 51 s while layout or deck jobs shared the machine. A profile of the
+  fast grade's runs puts about 92% of the time in the RTL's evaluation
+  (mostly its clock gates) and about 1% in the bench and model, so only
+  shorter runs, not a faster bench, would lower it.
+- The derivative's `latency` run writes `STREAM_MAP` before its traffic,
+  which shifts its phase, so its own figure (18.83 cycles) is not directly
+  comparable with the parent's 17.92; the workload figure is the same.
+- One control mutant survives the bench alone in both products: `bist_write`
+  inverted (`rtl/mbist_ctrl.sv` line 96) turns every BIST read into a write
+  of the expected value, so no compare runs. With good memories no port can
+  tell it from the design; the faulty-bank bench (stuck cells in banks 0
+  and 5) catches it, but an extra bench does not count at a release. The
+  SCID gate's clock inversion remains the survivor among all modules.
+- Sign-off's RTL-to-netlist check (`rtl`) leaves 119 of 17,118 compare
+  points of the derivative (the correlator's vote registers) to 20,000
+  random cycles, as it leaves 120 of 20,143 of the parent's
+  (`runs/release_2_1.rst`). The project's own equivalence job in CI proves
+  both placed netlists equal to the RTL.
+- The timing models are compared with the project's own timing of the
+  layout, not with sign-off's reports, and the SPEF with nothing. A Liberty
+  model cannot say that the east arcs hold on every second rising edge of
+  `core_clk` only (integration notes, Hand-off views).
+- Everything listed open for release 2.0 below still holds for both
+  products, with three exceptions: the derivative's banks keep +0.723 ns of
+  read setup at the fast grade with leads balanced between read and input
+  setup, the bench time is measured again above, and the views item is
+  replaced by the entry above.
 
 ## Release 2.0
 
@@ -147,7 +294,7 @@ Open, weak or not run:
   (`rtl/spi_target.sv`, line 91) needs an SCK above 10 MHz or a stopped
   `core_clk`. At the fast grade the bench takes 44 to 46 s, over the 40 s
   that the design file states, which only slows sign-off's gate-level and
-  mutant runs.
+  mutant runs. Release 2.1 measured it again on an idle machine (above).
 - The replay bench cannot tell whether the router reads the flag before or
   after derandomization, because octet 5 of the pseudo-random sequence
   (`0D`) leaves bit 7 unchanged.
@@ -238,17 +385,19 @@ Closed in release 1.1, against release 1.0:
 ## Documents
 
 - `doc/specification.rst`: the design, its clocking, resets, test structure,
-  floorplan, the derived budgets and the speed grades.
+  floorplan, the derived budgets, the speed grades and the six-buffer
+  derivative.
 - `doc/interface.rst`: every port and register, frame and tag formats, the
   SPI protocol, and the outcome wherever requests meet.
 - `doc/integration.rst`: hand-off views, pads and bond pads, supplies,
   clocks and port budgets at both grades, scan chains, the test and BIST
-  procedures, the spares and the bring-up order.
+  procedures, the spares and the bring-up order, and what differs in
+  Chakwal-FSD-6 (die, north and south pads, storage per stream, figures).
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each.
 - `runs/`: the table of runs and a record of each run that decided
   something. `make handoff-excerpts` writes a release run's excerpts into
-  `runs/handoff/`.
+  `runs/handoff/` (the derivative's into `runs/handoff6/`).
 
 ## Building
 
@@ -260,13 +409,15 @@ and the step that each runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at 115 MHz, the bench at 143.75 MHz, the flow through placement, the floorplan check, the early sign-off run at both grades, equivalence of the placed netlist with the RTL |
+| `make ci` | the test command, for Chakwal-FSD and then Chakwal-FSD-6: the bench at both grades (with coverage and mutants at 115 MHz for the parent), the flow through placement, the floorplan check, the early sign-off run at both grades, equivalence of the placed netlist with the RTL |
+| `PRODUCT=chakwal6` | on any command below: the six-buffer derivative, with its own flow settings (`flow/chakwal6.mk`), build folder (`build/flow6`), hand-off (`build/chakwal6`), configurations (`chakwal6_fast`, `chakwal6`) and views (`build/views6`); without it, the ten-buffer chip |
 | `make synth`, `floorplan`, `place` | the flow stages, at the fast grade's constraints; each reruns only when its inputs' content changes |
 | `make cts`, `route`, `eco`, `final` | clock trees, routing, the hold ECO, and the sealed and filled GDS with the sign-off database |
 | `make signoff` | the chip from a clean checkout to GDS, then `signoff` in both configurations side by side, each followed by its own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-chakwal_fast`, `make signoff-chakwal` | one grade's sign-off and own checks |
+| `make signoff-products` | `make signoff` for Chakwal-FSD and then for Chakwal-FSD-6; `SIGNOFF_FLAGS` is passed on |
+| `make signoff-chakwal_fast`, `make signoff-chakwal`, `make signoff-chakwal6_fast PRODUCT=chakwal6` and so on | one grade's sign-off and own checks |
 | `make own-checks SIGNOFF_NAME=...` | the project's own checks of one grade's sign-off output |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make views` | the hand-off views in `build/views` (`build/views6` for the derivative): GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make deck-layout`, then `make extra-rules` and `make strict-antenna` | the kit's extra DRC rules and the strict antenna deck on a copy of the hand-off layout; run them after sign-off, since beside it they ran out of memory |
 | `make hold-cells`, `make hold-correlation`, `make decap-figures` | the records' tables: hold cells by endpoint class, the flow's hold slack against sign-off's, and the decap cells' capacitance and leakage |
 | `make handoff-excerpts SIGNOFF_NAME=...` | short excerpts of one grade's sign-off and own-check reports |
