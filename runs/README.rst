@@ -462,3 +462,12 @@ pushed; the last one's sources landed as ``f4469a3`` to ``f3861d2``
      -
      -
      -
+   * - ``derivative_six``, correlator area
+     - ``a1e2650`` with ``CORRELATOR_REGION`` over the north field
+     - global route of Chakwal-FSD-6; worst strip cut 115.7% (east) against 109.7%, so the area stays in the west strip
+     - +0.589 (global route)
+     - 0
+     -
+     - 2
+     -
+     -

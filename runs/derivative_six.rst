@@ -276,3 +276,44 @@ Parent
 
 At commit ``1c18f77``, with every shared script change in, ``make final``
 for the ten-buffer chip gave release 2.0's DEF, sha256 ``2be99dd38667``.
+On the replacement build machine, ``make final`` gave the same DEF in the
+working tree with the sources of ``007f5ce``, in the release run at
+``007f5ce`` and in a clean clone of ``a1e2650``.
+
+Correlator density area
+-----------------------
+
+The parent's rule puts the correlator's lower placement density (85%) west
+of the bank column at mid-height, which in the derivative is the west strip
+beside banks 1 to 4 (x 380 to 471 um, y 1,012 to 2,310 um), while the
+correlator itself is placed in the north field (its registers at x 539 to
+846 um, y 2,567 to 2,831 um, tenth to ninetieth percentile). One run to
+global route at 8 threads, with the derivative's settings and
+``CORRELATOR_REGION="380 2480 900 2940"`` over the north field, judged
+moving it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route
+     - area in the west strip (released)
+     - area over the correlator
+   * - worst strip use, ``make strip-demand``
+     - 109.7% (west, cut at y 1,815.5)
+     - 115.7% (east, cut at y 1,504.2)
+   * - west strip at y 1,815.5 and 2,016.9
+     - 109.7%, 101.4%
+     - 102.1%, 92.4%
+   * - overflow after repair
+     - 1
+     - 2
+   * - ``core_clk`` setup at slow, fast grade
+     - +0.763 ns
+     - +0.589 ns
+
+The west strip's own cells hardly change (2,796 against 2,756 standard
+cells in the area at global route), but part of the traffic that crossed
+the column's middle in the west strip takes the east strip beside bank 2,
+which then exceeds its tracks, and setup is 0.17 ns worse. Why the nets
+move was not traced. The area stays where it is, and the run was not taken
+further.

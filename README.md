@@ -194,8 +194,10 @@ Open, weak or not run in release 2.1:
 - In the derivative the correlator's lower placement density stays where
   the parent's rule puts it, west of the column at mid-height, which is the
   west strip there; the correlator itself sits in the north field at the
-  normal density. It routed clean, and `CORRELATOR_REGION` can move the
-  area in a later layout.
+  normal density. Moved over the correlator (`CORRELATOR_REGION`), the area
+  gave a worse global route: the worst strip at 115.7% (east) against
+  109.7%, an overflow of 2 against 1 and 0.17 ns less setup
+  (`runs/derivative_six.rst`, Correlator density area), so it stays.
 - The design files give the bench 40 s. Its twelve runs took 28 to 36 s
   together in each of the four configurations with four runs at a time
   (`signoff run -j 4 --only design,bench`) and nothing else running, and
