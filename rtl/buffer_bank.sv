@@ -1,18 +1,20 @@
-module buffer_bank (
+module buffer_bank
+  import chakwal_pkg::*;
+(
   input wire clk,
   input wire rst_n,
   input wire scan_en,
   input wire write,
-  input wire [8:0] write_address,
+  input wire [BANK_ADDRESS_BITS-1:0] write_address,
   input wire [63:0] write_data,
   input wire read,
-  input wire [8:0] read_address,
+  input wire [BANK_ADDRESS_BITS-1:0] read_address,
   output logic [63:0] read_data,
   input wire bist_enable,
   input wire bist_clear,
   input wire bist_write,
   input wire bist_read,
-  input wire [8:0] bist_address,
+  input wire [BANK_ADDRESS_BITS-1:0] bist_address,
   input wire bist_data,
   output logic bist_fail
 );
@@ -21,7 +23,7 @@ module buffer_bank (
   logic enable_q;
   logic write_q;
   logic read_q;
-  logic [8:0] address_q;
+  logic [BANK_ADDRESS_BITS-1:0] address_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,7 +46,7 @@ module buffer_bank (
   logic bist_access_q;
   logic bist_write_q;
   logic bist_read_q;
-  logic [8:0] bist_address_q;
+  logic [BANK_ADDRESS_BITS-1:0] bist_address_q;
   logic bist_data_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,10 +67,14 @@ module buffer_bank (
     end
   end
 
-  // macro
+  // macro of the build's bank depth, chosen by the same define as the package's BANK_WORDS
   wire [63:0] sram_data;
 
+`ifdef CHAKWAL_DEEP_BANKS
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_sram (
+`else
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
+`endif
     .A_CLK(clk),
     .A_MEN(enable_q),
     .A_WEN(write_q),

@@ -12,8 +12,17 @@ package chakwal_pkg;
   // widest register field, the stream map
   parameter int REGISTER_BITS = (2 * NUM_BUFFERS > 16) ? 2 * NUM_BUFFERS : 16;
 
-  parameter int SLOTS_PER_BUFFER = 4;
+  // bank depth: 512 words, four frames a buffer, unless the define CHAKWAL_DEEP_BANKS builds the
+  // deep-buffer derivative's 1,024-word banks of eight frames; the bank wrapper picks the macro by the same define
+`ifdef CHAKWAL_DEEP_BANKS
+  parameter int BANK_WORDS = 1024;
+`else
+  parameter int BANK_WORDS = 512;
+`endif
+  parameter int BANK_ADDRESS_BITS = $clog2(BANK_WORDS);
   parameter int WORDS_PER_SLOT = 128;
+  parameter int SLOTS_PER_BUFFER = BANK_WORDS / WORDS_PER_SLOT;
+  parameter int SLOT_INDEX_BITS = $clog2(SLOTS_PER_BUFFER);
 
   // attached sync marker, first bit transmitted is bit 31
   parameter logic [31:0] ASM = 32'h1ACF_FC1D;

@@ -38,7 +38,23 @@ module frame_buffer
   localparam logic [WORD_BITS-1:0] LAST_WORD = WORD_BITS'(WORDS_PER_SLOT - 1);
 
   function automatic logic [BUFFER_BITS-1:0] buffer_of(input logic [SLOT_BITS-1:0] slot);
-    return BUFFER_BITS'(slot >> 2);
+    return BUFFER_BITS'(slot >> SLOT_INDEX_BITS);
+  endfunction
+
+  // Slot numbers stop short of a power of two at most counts, so a number past the table is given a
+  // value for synthesis and the equivalence check. At a power of two every number is in the table.
+  function automatic logic in_table(input logic [SLOT_BITS-1:0] slot);
+    return (SLOTS == 2 ** SLOT_BITS) || (slot < SLOT_BITS'(SLOTS));
+  endfunction
+
+  // lowest free slot of a buffer, the last one when every slot is taken
+  function automatic logic [SLOT_INDEX_BITS-1:0] first_free(input logic [SLOTS_PER_BUFFER-1:0] taken);
+    first_free = SLOT_INDEX_BITS'(SLOTS_PER_BUFFER - 1);
+    for (int slot = SLOTS_PER_BUFFER - 2; slot >= 0; slot--) begin
+      if (!taken[slot]) begin
+        first_free = SLOT_INDEX_BITS'(slot);
+      end
+    end
   endfunction
 
   // slot table
@@ -46,7 +62,7 @@ module frame_buffer
   logic [SLOTS-1:0] discard;
   logic [SLOTS-1:0] filled_mark;
   logic [SLOT_BITS-1:0] next_slot [SLOTS];
-  logic [1:0] free_slot [NUM_BUFFERS];
+  logic [SLOT_INDEX_BITS-1:0] free_slot [NUM_BUFFERS];
 
   // frame being written
   logic open;
@@ -69,13 +85,13 @@ module frame_buffer
   logic bist_clear;
   logic bist_write;
   logic bist_read;
-  logic [8:0] bist_address;
+  logic [BANK_ADDRESS_BITS-1:0] bist_address;
   logic bist_data;
   logic [NUM_BUFFERS-1:0] bank_fail;
 
   // write requests
   logic target_full;
-  logic [1:0] target_slot;
+  logic [SLOT_INDEX_BITS-1:0] target_slot;
 
   always_comb begin
     target_full = 1'b1;
@@ -197,7 +213,7 @@ module frame_buffer
       head_open[s] = queue_valid[s] & open & (head[s] == open_slot);
       word_first[s] = read_word[s] == '0;
       word_last[s] = read_word[s] == LAST_WORD;
-      word_err[s] = (head[s] < SLOT_BITS'(SLOTS)) ? filled_mark[head[s]] : 1'b0;
+      word_err[s] = in_table(head[s]) ? filled_mark[head[s]] : 1'b0;
       word_buffer[s*BUFFER_BITS +: BUFFER_BITS] = buffer_of(head[s]);
 
       // the reader stays behind the writer, and a bank written at this edge is read one cycle later
@@ -211,16 +227,14 @@ module frame_buffer
   wire [1:0] grant_stream = {read_grant[3] | read_grant[2], read_grant[3] | read_grant[1]};
   wire read_issue = |read_grant;
   wire [SLOT_BITS-1:0] read_slot = head[grant_stream];
-  wire [8:0] read_address = {read_slot[1:0], read_word[grant_stream]};
+  wire [BANK_ADDRESS_BITS-1:0] read_address = {read_slot[SLOT_INDEX_BITS-1:0], read_word[grant_stream]};
   wire [BUFFER_BITS-1:0] read_bank = buffer_of(read_slot);
   wire read_done_slot = read_issue & word_last[grant_stream];
 
   // stream queues
   wire append = first_accept & ~tx_reset;
-  // slot numbers stop short of a power of two, so reads past the table are
-  // given a value for synthesis and the equivalence check
   wire [SLOT_BITS-1:0] pop_head = head[pop_stream];
-  wire [SLOT_BITS-1:0] popped_next = (pop_head < SLOT_BITS'(SLOTS)) ? next_slot[pop_head] : '0;
+  wire [SLOT_BITS-1:0] popped_next = in_table(pop_head) ? next_slot[pop_head] : '0;
 
   wire queue_clear = tx_reset | bist_done;
   logic [3:0] stream_pop;
@@ -440,16 +454,14 @@ module frame_buffer
     end else begin
       for (int b = 0; b < NUM_BUFFERS; b++) begin
         buffer_full[b] <= &occupied[b*SLOTS_PER_BUFFER +: SLOTS_PER_BUFFER];
-        free_slot[b] <= ~occupied[b*4] ? 2'd0 :
-                        ~occupied[b*4+1] ? 2'd1 :
-                        ~occupied[b*4+2] ? 2'd2 : 2'd3;
+        free_slot[b] <= first_free(occupied[b*SLOTS_PER_BUFFER +: SLOTS_PER_BUFFER]);
       end
     end
   end
 
   // banks
   logic [NUM_BUFFERS*64-1:0] bank_data;
-  wire [8:0] write_address = {write_slot[1:0], write_word};
+  wire [BANK_ADDRESS_BITS-1:0] write_address = {write_slot[SLOT_INDEX_BITS-1:0], write_word};
 
   genvar bank_index;
   for (bank_index = 0; bank_index < NUM_BUFFERS; bank_index++) begin : g_bank

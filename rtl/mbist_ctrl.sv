@@ -12,7 +12,7 @@ module mbist_ctrl
   output logic bist_clear,
   output logic bist_write,
   output logic bist_read,
-  output logic [8:0] bist_address,
+  output logic [BANK_ADDRESS_BITS-1:0] bist_address,
   output logic bist_data
 );
 
@@ -26,12 +26,14 @@ module mbist_ctrl
   logic running;
   logic draining;
   logic [2:0] element;
-  logic [8:0] address;
+  logic [BANK_ADDRESS_BITS-1:0] address;
   logic second;
   logic [2:0] drain_count;
 
   wire single_op = (element == 3'd0) || (element == LAST_ELEMENT);
-  wire element_end = (address == 9'h1FF) && (single_op || second);
+  localparam logic [BANK_ADDRESS_BITS-1:0] LAST_ADDRESS = BANK_ADDRESS_BITS'(BANK_WORDS - 1);
+
+  wire element_end = (address == LAST_ADDRESS) && (single_op || second);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,7 +63,7 @@ module mbist_ctrl
           second <= 1'b1;
         end else begin
           second <= 1'b0;
-          address <= address + 9'd1;
+          address <= address + BANK_ADDRESS_BITS'(1);
           if (element_end) begin
             if (element == LAST_ELEMENT) begin
               running <= 1'b0;

@@ -338,7 +338,13 @@ module reg_file
       ADDR_RX_CONFIG: read_value[0] = derandomize;
       ADDR_IDLE_TIMEOUT: read_value[15:0] = idle_timeout;
       ADDR_STREAM_MAP: read_value[STREAM_BITS-1:0] = stream_map;
-      ADDR_BUFFERS: read_value[3:0] = 4'(NUM_BUFFERS);
+      ADDR_BUFFERS: begin
+        read_value[3:0] = 4'(NUM_BUFFERS);
+        // frames per buffer as 4 << [5:4], which reads zero in the four-frame products as released
+        if (SLOT_INDEX_BITS > 2) begin
+          read_value[5:4] = 2'(SLOT_INDEX_BITS - 2);
+        end
+      end
       default: begin
         if (access_address[7:6] == 2'b01) begin
           read_value[8:0] = map_read_data;
