@@ -3,14 +3,14 @@ set reports $::env(SYNTH_REPORTS)
 
 set_thread_count $::env(NUM_CORES)
 
-# libraries, macros last
+# libraries, the product's bank macro last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/$::env(SYNTH_SRAM)_slow_1p08V_125C.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/$::env(SYNTH_SRAM).lef
 source $platform/setRC.tcl
 
 # pads, decap, fill and the platform's barred cells stay out of mapping
