@@ -10,4 +10,5 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 	  $(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	@cat $(@D)/synth_cells.txt
 include tools/four_state.mk tools/bist_fault.mk tools/scan_shift.mk
+include tools/bench_counts.mk
 include tools/equiv.mk
