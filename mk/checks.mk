@@ -17,10 +17,11 @@ KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v
 SRAM_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  $(KIT_VERILOG)/sg13g2_sram/verilog/$(SRAM).v
 CHECK_RTL := rtl/chakwal_pkg.sv $(filter-out rtl/chakwal_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_NETLIST ?= $(SIGNOFF_HANDOFF)/synth.v
-BIST_FAULT ?= tests/bist_fault/stuck_bit.svh
+# the deep banks take their stuck bit above word 511
+BIST_FAULT ?= tests/bist_fault/$(if $(findstring 1024x64,$(SRAM)),stuck_bit_deep,stuck_bit).svh
 
 # the stitching script writes the chain description beside the netlist
 SCAN_NETLIST ?= $(RESULTS)/6_final.v

@@ -18,6 +18,14 @@ package chakwal_model_pkg;
   localparam realtime HEADER_GUARD_BEFORE = 100.0;
   localparam realtime HEADER_GUARD_AFTER = 250.0;
 
+  // BUFFERS gives the count in [3:0] and the frames per buffer as 4 << [5:4]
+  localparam int BUFFERS_BASE_FRAMES = 4;
+  localparam bit [1:0] BUFFERS_DEPTH_CODE = 2'($clog2(SLOTS_PER_BUFFER / BUFFERS_BASE_FRAMES));
+
+  function automatic int buffers_frames(bit [31:0] value);
+    return BUFFERS_BASE_FRAMES << value[5:4];
+  endfunction
+
   class model_frame;
     int unsigned number;
     int buffer;
@@ -248,7 +256,7 @@ package chakwal_model_pkg;
         ADDR_STREAM_MAP:
           for (int b = 0; b < NUM_BUFFERS; b++)
             value[2 * b +: 2] = stream_of_buffer[b];
-        ADDR_BUFFERS: value = NUM_BUFFERS;
+        ADDR_BUFFERS: value = {26'd0, BUFFERS_DEPTH_CODE, 4'(NUM_BUFFERS)};
         default: begin
           if (address >= ADDR_COUNTERS && address < ADDR_COUNTERS + NUM_COUNTERS)
             value = {16'd0, counter[address - ADDR_COUNTERS]};

@@ -442,16 +442,22 @@ module chakwal_tb;
       spi_expect(ADDR_COUNTERS + 8'(c), {16'd0, model.counter[c]}, counter_name[c]);
   endtask
 
+  // every frame that the buffers hold, at one word each out_clk cycle, with
+  // margin for the frame still arriving
+  function automatic real drain_limit_us();
+    return NUM_BUFFERS * SLOTS_PER_BUFFER * FRAME_WORDS * 2 * core_period / 1000.0 + 200.0;
+  endfunction
+
   task automatic finish_run();
-    wait_drained(400.0);
+    wait_drained(drain_limit_us());
     board.report_waiting();
     check_plan();
     check_counters();
     spi_expect(ADDR_STATUS, model.register_value(ADDR_STATUS), "STATUS");
     if (model.ambiguous > 0)
       board.fail($sformatf("%0d routing writes came too close to a header for a sure prediction", model.ambiguous));
-    $display("run %s: %0d frames stored, %0d sent whole, %0d words checked", test_name, model.stored_total,
-             board.frames_whole, words_seen);
+    $display("run %s: %0d frames stored, %0d sent whole, %0d words checked, %0.1f us simulated", test_name,
+             model.stored_total, board.frames_whole, words_seen, $realtime / 1000.0);
     for (int c = 0; c < NUM_COUNTERS; c++)
       $display("  %s %0d", counter_name[c], model.counter[c]);
     if (board.errors == 0)
@@ -961,10 +967,12 @@ module chakwal_tb;
     source.cadu(next_frame(1));
     source.cadu(next_frame(9));
     source.cadu(next_frame(12));
-    source.cadu(next_frame(20));
-    source.cadu(next_frame(21));
-    source.cadu(next_frame(20));
-    source.cadu(next_frame(21));
+
+    // one frame more than buffers 1 and SECOND_ON_STREAM_1 hold
+    for (int n = 0; n < SLOTS_PER_BUFFER - 2; n++) begin
+      source.cadu(next_frame(20));
+      source.cadu(next_frame(21));
+    end
     settings = next_frame(5);
     settings.version = 2'b11;
     source.cadu(settings);
@@ -1088,8 +1096,8 @@ module chakwal_tb;
     ready_target[1] = 1'b1;
 
     // every slot of every buffer takes a frame cut by the idle timeout. each
-    // buffer's stream stops for its four frames, so that they fill slots 0 to 3
-    // in turn, and each cut frame follows one that search finds.
+    // buffer's stream stops while its slots fill in turn, and each cut frame
+    // follows one that search finds.
     for (int cut = 0; cut < CUTS; cut++) begin
       source.align(0, 64);
       source.cadu(source.frame(21, 0));
@@ -1200,6 +1208,16 @@ module chakwal_tb;
     ready_target[1] = 1'b1;
   endtask
 
+  // buffer count and frames per buffer as the package builds them
+  task automatic check_buffers_register();
+    bit [31:0] value;
+    spi_read(ADDR_BUFFERS, value);
+    if (value[31:6] != 0 || value[3:0] != NUM_BUFFERS || buffers_frames(value) != SLOTS_PER_BUFFER ||
+        value != model.register_value(ADDR_BUFFERS))
+      board.fail($sformatf("register 0a (BUFFERS) reads %08h, %0d buffers of %0d frames, expected %0d of %0d",
+                           value, value[3:0], buffers_frames(value), NUM_BUFFERS, SLOTS_PER_BUFFER));
+  endtask
+
   // register access, aborted transfers, chip reset in mid-traffic
 
   task automatic run_spi();
@@ -1207,7 +1225,10 @@ module chakwal_tb;
     longint start;
     spi_expect(ADDR_ID, CHIP_ID, "ID as the first transfer after rst_n");
     for (int a = 1; a <= 8'h0B; a++)
-      spi_expect(8'(a), model.register_value(8'(a)), "reset value");
+      if (8'(a) == ADDR_BUFFERS)
+        check_buffers_register();
+      else
+        spi_expect(8'(a), model.register_value(8'(a)), "reset value");
     spi_expect(ADDR_COUNTERS, 32'h0, "FRAMES_STORED after reset");
     spi_expect(ADDR_COUNTERS + 8'd9, 32'h0, "FRAMES_SENT after reset");
     spi_expect(ADDR_CHANNEL_MAP + 8'd63, 32'h0, "CHANNEL_MAP[63] after reset");

@@ -42,6 +42,11 @@ module bist_fault_tb;
   localparam logic [7:0] BIST_RESULT = 8'h03;
   localparam logic [7:0] BUFFERS = 8'h0a;
 
+  // a frame slot is 1,024 bytes, and March C- takes ten core cycles a word
+  localparam int SLOT_WORDS = 128;
+  localparam int MARCH_CYCLES = 10;
+  localparam int DRAIN_MARGIN = 16;
+
 `ifdef STUCK_BANK
   localparam int EXPECTED_BANK = `STUCK_BANK;
 `else
@@ -49,6 +54,15 @@ module bist_fault_tb;
 `endif
 
   int errors = 0;
+
+  // longest BIST-port run that a bank saw
+  int bist_cycles = 0;
+
+  function automatic void bist_ended(int cycles);
+    if (cycles > bist_cycles) begin
+      bist_cycles = cycles;
+    end
+  endfunction
 
   task automatic expect_field(input string name, input logic [31:0] value, input logic [31:0] expected);
     $display("%8h  %8h  %s %s", value, expected, name, value === expected ? "" : "(wrong)");
@@ -58,11 +72,14 @@ module bist_fault_tb;
   endtask
 
   initial begin
-    logic [31:0] banks;
+    logic [31:0] buffers;
+    int banks;
+    int words;
     logic [31:0] status;
     logic [31:0] result;
     logic [31:0] expected_result;
     int polls;
+    realtime start_time;
 
     // the asynchronous resets need an edge, so both start unknown
     #1;
@@ -71,19 +88,23 @@ module bist_fault_tb;
     repeat (8) @(posedge core_clk);
     rst_n = 1'b1;
     repeat (20) @(posedge core_clk);
-    spi_read(BUFFERS, banks);
-    if ($isunknown(banks) || banks < 6 || banks > 10) begin
-      $fatal(1, "bist fault: FAIL, BUFFERS reads %h, not 6 to 10", banks);
+    // buffer count in [3:0], frames per buffer 4 << [5:4]
+    spi_read(BUFFERS, buffers);
+    if ($isunknown(buffers) || buffers[3:0] < 6 || buffers[3:0] > 10 || buffers[5:4] > 1 || buffers[31:6] != 0) begin
+      $fatal(1, "bist fault: FAIL, BUFFERS reads %h, not 6 to 10 buffers of 4 or 8 frames", buffers);
     end
-    if (EXPECTED_BANK >= int'(banks)) begin
+    banks = buffers[3:0];
+    words = (4 << buffers[5:4]) * SLOT_WORDS;
+    if (EXPECTED_BANK >= banks) begin
       $fatal(1, "bist fault: CANNOT RUN, bank %0d is not among the %0d banks", EXPECTED_BANK, banks);
     end
 
     // both resets first, then the start with them still set
     spi_write(CONTROL, 32'h3);
     spi_write(CONTROL, 32'h7);
+    start_time = $realtime;
 
-    // a run takes about 5,200 core cycles
+    // ten core cycles a word, about 5,130 at 512 words and 10,250 at 1,024
     polls = 0;
     do begin
       #10us;
@@ -101,7 +122,7 @@ module bist_fault_tb;
     expect_field("BIST_RESULT", result, expected_result);
 
     // one line per bank from its BIST_RESULT bit
-    for (int bank = 0; bank < int'(banks); bank++) begin
+    for (int bank = 0; bank < banks; bank++) begin
       if (result[bank] === (bank == EXPECTED_BANK)) begin
         $display("bank %0d %s March C-, as expected", bank, result[bank] ? "fails" : "passes");
       end else begin
@@ -112,11 +133,21 @@ module bist_fault_tb;
       end
     end
 
+    // length of the run
+    $display("BIST took %0d core cycles (%.1f us) over %0d words a bank", bist_cycles, bist_cycles * core_period / 1000.0,
+             words);
+    if (bist_cycles < MARCH_CYCLES * words || bist_cycles > MARCH_CYCLES * words + DRAIN_MARGIN) begin
+      errors++;
+      $display("BIST length is not March C- over %0d words, %0d to %0d core cycles (wrong)", words, MARCH_CYCLES * words,
+               MARCH_CYCLES * words + DRAIN_MARGIN);
+    end
+
     if (errors != 0) begin
-      $fatal(1, "bist fault: FAIL, %0d fields or banks differ after %0d us (%0d banks, %s)", errors, polls * 10, banks,
+      $fatal(1, "bist fault: FAIL, %0d fields or banks differ after %0.0f us (%0d banks, %s)", errors,
+             ($realtime - start_time) / 1000.0, banks,
              EXPECTED_BANK < 0 ? "no stuck bit" : $sformatf("stuck bit in bank %0d", EXPECTED_BANK));
     end
-    $display("bist fault: PASS, %0d banks, %s", banks,
+    $display("bist fault: PASS, %0d banks of %0d words, %s", banks, words,
              EXPECTED_BANK < 0 ? "March C- passes on good memories" : $sformatf("BIST names bank %0d alone", EXPECTED_BANK));
     $finish;
   end
@@ -127,3 +158,32 @@ module bist_fault_tb;
   end
 
 endmodule
+
+// counts the core cycles for which a bank's BIST port is enabled
+module bist_cycle_counter (
+  input wire clock,
+  input wire enable
+);
+
+  int cycles = 0;
+
+  always @(posedge clock) begin
+    if (enable === 1'b1) begin
+      cycles++;
+    end
+  end
+
+  always @(negedge enable) begin
+    if (cycles > 0) begin
+      bist_fault_tb.bist_ended(cycles);
+    end
+  end
+
+endmodule
+
+// bound to the macro that the build's bank depth selects, as in the bank wrapper
+`ifdef CHAKWAL_DEEP_BANKS
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist bist_cycle_counter u_bist_cycles (.clock(A_BIST_CLK), .enable(A_BIST_EN));
+`else
+bind RM_IHPSG13_1P_512x64_c2_bm_bist bist_cycle_counter u_bist_cycles (.clock(A_BIST_CLK), .enable(A_BIST_EN));
+`endif

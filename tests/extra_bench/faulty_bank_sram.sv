@@ -1,11 +1,13 @@
-module RM_IHPSG13_1P_512x64_c2_bm_bist (
+module stuck_cell_sram #(
+  parameter int WORDS = 512,
+  parameter int ADDRESS_BITS = $clog2(WORDS)
+) (
   input wire A_CLK,
   input wire A_MEN,
   input wire A_WEN,
   input wire A_REN,
-  input wire [8:0] A_ADDR,
+  input wire [ADDRESS_BITS-1:0] A_ADDR,
   input wire [63:0] A_DIN,
-  input wire A_DLY,
   output wire [63:0] A_DOUT,
   input wire [63:0] A_BM,
   input wire A_BIST_CLK,
@@ -13,12 +15,12 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input wire A_BIST_MEN,
   input wire A_BIST_WEN,
   input wire A_BIST_REN,
-  input wire [8:0] A_BIST_ADDR,
+  input wire [ADDRESS_BITS-1:0] A_BIST_ADDR,
   input wire [63:0] A_BIST_DIN,
   input wire [63:0] A_BIST_BM
 );
 
-  logic [63:0] memory [512];
+  logic [63:0] memory [WORDS];
   logic [63:0] read_data;
   bit faulty;
   int fault_bank;
@@ -54,7 +56,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   wire enable = bist ? A_BIST_MEN : A_MEN;
   wire write = bist ? A_BIST_WEN : A_WEN;
   wire read = bist ? A_BIST_REN : A_REN;
-  wire [8:0] address = bist ? A_BIST_ADDR : A_ADDR;
+  wire [ADDRESS_BITS-1:0] address = bist ? A_BIST_ADDR : A_ADDR;
   wire [63:0] data = bist ? A_BIST_DIN : A_DIN;
   wire [63:0] mask = bist ? A_BIST_BM : A_BM;
 
@@ -63,7 +65,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     logic [63:0] word;
     if (enable && write) begin
       word = (memory[address] & ~mask) | (data & mask);
-      if (faulty && address == 9'(fault_address))
+      if (faulty && address == ADDRESS_BITS'(fault_address))
         word[fault_bit] = 1'(fault_value);
       memory[address] <= word;
     end else if (enable && read) begin
@@ -72,5 +74,54 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   end
 
   assign A_DOUT = read_data;
+
+endmodule
+
+// the two bank macros, by the kit's names and ports
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input wire A_CLK,
+  input wire A_MEN,
+  input wire A_WEN,
+  input wire A_REN,
+  input wire [8:0] A_ADDR,
+  input wire [63:0] A_DIN,
+  input wire A_DLY,
+  output wire [63:0] A_DOUT,
+  input wire [63:0] A_BM,
+  input wire A_BIST_CLK,
+  input wire A_BIST_EN,
+  input wire A_BIST_MEN,
+  input wire A_BIST_WEN,
+  input wire A_BIST_REN,
+  input wire [8:0] A_BIST_ADDR,
+  input wire [63:0] A_BIST_DIN,
+  input wire [63:0] A_BIST_BM
+);
+
+  stuck_cell_sram #(.WORDS(512)) u_memory (.*);
+
+endmodule
+
+module RM_IHPSG13_1P_1024x64_c2_bm_bist (
+  input wire A_CLK,
+  input wire A_MEN,
+  input wire A_WEN,
+  input wire A_REN,
+  input wire [9:0] A_ADDR,
+  input wire [63:0] A_DIN,
+  input wire A_DLY,
+  output wire [63:0] A_DOUT,
+  input wire [63:0] A_BM,
+  input wire A_BIST_CLK,
+  input wire A_BIST_EN,
+  input wire A_BIST_MEN,
+  input wire A_BIST_WEN,
+  input wire A_BIST_REN,
+  input wire [9:0] A_BIST_ADDR,
+  input wire [63:0] A_BIST_DIN,
+  input wire [63:0] A_BIST_BM
+);
+
+  stuck_cell_sram #(.WORDS(1024)) u_memory (.*);
 
 endmodule

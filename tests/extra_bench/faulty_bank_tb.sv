@@ -15,7 +15,7 @@ module faulty_bank_tb;
   logic [23:0] sym_data = '0;
   logic sym_valid = 1'b0;
   logic [3:0] out_ready = 4'hF;
-  logic spi_cs_n = 1'b1;
+  logic spi_cs_n = 1'bx;
   logic spi_mosi = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -61,13 +61,16 @@ module faulty_bank_tb;
     if (!$value$plusargs("fault_bank=%d", fault_bank))
       $fatal(1, "BENCH FAIL: give +fault_bank=N");
 
-    // rst_n starts high so that its fall is an edge
+    // rst_n starts high and spi_cs_n unknown so that both reset the SPI logic on an edge
     #1;
     rst_n = 1'b0;
+    spi_cs_n = 1'b1;
     repeat (8) @(posedge core_clk);
     rst_n = 1'b1;
     repeat (20) @(posedge core_clk);
+    // buffer count in [3:0], frames per buffer above it
     spi_read(BUFFERS, banks);
+    banks = banks[3:0];
     if (fault_bank < 0 || fault_bank >= int'(banks))
       $fatal(1, "BENCH FAIL: bank %0d is not among the %0d banks", fault_bank, banks);
 
@@ -77,7 +80,7 @@ module faulty_bank_tb;
     spi_read(STATUS, status);
     expect_value("STATUS while BIST runs", status & 32'h1E0, 32'h020);
 
-    // a run takes about 45 us
+    // a run takes up to about 45 us at 512 words and 89 us at 1,024
     polls = 0;
     do begin
       #5us;
