@@ -299,10 +299,52 @@ foreach bank $banks {
       set tap $candidate
     }
   }
+  # BANK_LEAD = trunk: the bank's buffer branches off where the bank's path leaves the core_clk trunk,
+  # the earliest tap, and moves to later levels only while the bank inputs are short of
+  # BANK_INPUT_SETUP_TARGET at slow; the read then gains the rest from its capture registers' lag below
+  if {[env_var_exists_and_non_empty BANK_LEAD] && $::env(BANK_LEAD) eq "trunk"} {
+    set branch [expr {[llength $candidates] - 1}]
+    foreach net $trunk {
+      set position [lsearch -exact $candidates $net]
+      if {$position >= 0} {
+        set branch [expr {min($branch, $position)}]
+      }
+    }
+    for {set level $branch} {$level >= 0} {incr level -1} {
+      tap_bank $buffer_input [lindex $candidates $level]
+      set tap [lindex $candidates $level]
+      if {[corner_slack $data_pins slow max] >= $::env(BANK_INPUT_SETUP_TARGET)} {
+        break
+      }
+    }
+  }
   lappend bank_rows [list $name [sta::db_to_sta_pin [$buffer findITerm X]] $data_pins $output_pins $arrivals [$tap getName]]
   incr index
 }
 global_connect
+
+# BANK_LEAD = trunk: the banks that branch off at one tree net share a buffer per column there, so the
+# net keeps its fanout and carries one short stub for each column instead of a wire to every bank
+if {[env_var_exists_and_non_empty BANK_LEAD] && $::env(BANK_LEAD) eq "trunk"} {
+  set branches [dict create]
+  foreach row $bank_rows {
+    lassign $row name clock_pin data_pins output_pins arrivals tap
+    set bank [$block findInst $name]
+    set column [[$bank getBBox] xMin]
+    set bank_buffer [[sta::sta_to_db_pin $clock_pin] getInst]
+    dict lappend branches [list $tap $column] [$bank_buffer findITerm A]
+  }
+  set branch_index 0
+  dict for {key inputs} $branches {
+    lassign $key tap column
+    set loads [lmap term $inputs {sta::db_to_sta_pin $term}]
+    insert_buffer -net $tap -load_pins $loads -buffer_cell sg13g2_buf_16 -buffer_name bank_clock_branch_$branch_index \
+      -net_name bank_clock_branch_$branch_index
+    incr branch_index
+  }
+  estimate_parasitics -placement
+  utl::info FLW 941 "clock tree: $branch_index bank clock branches, one for each column at its tree net"
+}
 
 # measured against the tree as built
 estimate_parasitics -placement
@@ -315,6 +357,56 @@ foreach row $bank_rows {
       [corner_slack $data_pins $corner max] [from_pins $output_pins $corner]]
   }
   utl::info FLW 934 "clock tree: $name fed from $tap; [join $figures {; }]"
+}
+
+# read capture, clocked late
+# With BANK_CAPTURE_LAG set, each bank's read capture registers take their clock through delay cells ahead
+# of their clock gate, one at a time while the read setup at slow is short of BANK_READ_SETUP_TARGET and
+# the least of the three stages (read setup and capture-to-mux setup at slow, capture hold at fast) still
+# grows. The gate's enable and the scan path into the registers give up as much hold, which the hold ECO
+# mends.
+if {[env_var_exists_and_non_empty BANK_CAPTURE_LAG]} {
+  set lag_cell $::env(BANK_CAPTURE_LAG)
+  set lag_index 0
+  foreach row $bank_rows {
+    lassign $row name clock_pin data_pins output_pins arrivals tap
+    set bank_path [regsub {\.u_sram$} $name {}]
+    set gate_pin [get_pins "${bank_path}.u_capture_gate.u_gate/CLK"]
+    set capture_registers [get_cells "${bank_path}.read_data*"]
+    set capture_inputs [get_pins -of_objects $capture_registers -filter "name == D"]
+    set capture_clocks [get_pins -of_objects $capture_registers -filter "is_clock == 1"]
+    if {[llength $gate_pin] != 1 || [llength $capture_registers] != 64} {
+      utl::error FLW 937 "clock tree: $bank_path has [llength $gate_pin] capture gates and [llength $capture_registers] capture registers, 1 and 64 expected"
+    }
+    set gate_term [sta::sta_to_db_pin $gate_pin]
+    set cells 0
+    set least [expr {min([from_pins $output_pins slow], [from_pins $capture_registers slow], [corner_slack $capture_inputs fast min])}]
+    while {[from_pins $output_pins slow] < $::env(BANK_READ_SETUP_TARGET) && $cells < 8} {
+      set tree_net [$gate_term getNet]
+      insert_buffer -buffer_cell $lag_cell -load_pins $gate_pin -buffer_name bank_capture_delay_$lag_index \
+        -net_name bank_capture_clock_$lag_index
+      estimate_parasitics -placement
+      set now [expr {min([from_pins $output_pins slow], [from_pins $capture_registers slow], [corner_slack $capture_inputs fast min])}]
+      if {$now <= $least} {
+        # the last cell cost another stage more than the read gained, so it is taken out again
+        set delay_net [$gate_term getNet]
+        set delay_inst [[net_driver $delay_net] getInst]
+        $gate_term disconnect
+        $gate_term connect $tree_net
+        odb::dbInst_destroy $delay_inst
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        break
+      }
+      set least $now
+      incr lag_index
+      incr cells
+    }
+    set lag [expr {[get_property [lindex $capture_clocks 0] arrival_max_rise] - [lindex $arrivals 1]}]
+    utl::info FLW 938 [format "clock tree: %s read capture through %d delay cells, %.3f ns after the tree's arrival at the bank at slow; read setup %.3f ns, capture to mux %.3f ns at slow, capture hold %.3f ns at fast" \
+      [string map {\\ {}} $bank_path] $cells $lag [from_pins $output_pins slow] [from_pins $capture_registers slow] \
+      [corner_slack $capture_inputs fast min]]
+  }
 }
 
 # ready capture, clocked late
@@ -342,6 +434,23 @@ foreach register $ready_registers {
   }
   utl::info FLW 936 [format "clock tree: %s clocked late through %d delay cells, setup %.3f ns at slow, hold %.3f ns at fast" \
     [get_full_name $register] $cells [corner_slack $data_pin slow max] [corner_slack $data_pin fast min]]
+}
+
+# DIVIDER_CLOCK_ONLY: the divider register drives the clock mux alone, and its data loads (the next-slot
+# flag and the scan path) take a buffer, since their wire slowed the divided clock's edge by about 1 ns
+if {[env_var_exists_and_non_empty DIVIDER_CLOCK_ONLY] && $::env(DIVIDER_CLOCK_ONLY)} {
+  set divider_pin [get_pins -hierarchical {u_core.u_out_port.divider*/Q}]
+  set divider_net [[sta::sta_to_db_pin $divider_pin] getNet]
+  set data_loads {}
+  foreach term [$divider_net getITerms] {
+    if {[$term isInputSignal] && ![string match *u_clock_mux* [[$term getInst] getName]]} {
+      lappend data_loads [sta::db_to_sta_pin $term]
+    }
+  }
+  insert_buffer -net [$divider_net getName] -load_pins $data_loads -buffer_cell sg13g2_buf_2 \
+    -buffer_name divider_data_buffer -net_name divider_data
+  estimate_parasitics -placement
+  utl::info FLW 942 "clock tree: divider drives the clock mux alone, [llength $data_loads] data loads behind a buffer"
 }
 
 # setup repair behind the tree

@@ -61,11 +61,14 @@ if {[env_var_exists_and_non_empty DIE_AREA]} {
   set core_bottom [expr {ceil($ring_depth / $row_height) * $row_height}]
   set core_top [expr {floor(($die_height - $ring_depth) / $row_height) * $row_height}]
 
-  # width from the target utilization, but never narrower than the bank column with its halos and some logic either side
+  # width from the target utilization, but never narrower than the bank columns with their halos, the gap
+  # between two columns and some logic either side
   set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+  set columns [expr {[env_var_exists_and_non_empty BANK_COLUMNS] ? $::env(BANK_COLUMNS) : 1}]
+  set column_gap [expr {$columns > 1 && [env_var_exists_and_non_empty BANK_COLUMN_GAP] ? $::env(BANK_COLUMN_GAP) : 0.0}]
   set target [expr {$::env(TARGET_UTILIZATION) / 100.0}]
   set core_width [expr {($cell_area + $macro_area) / $target / ($core_top - $core_bottom)}]
-  set core_width [expr {max($core_width, $macro_width + 2 * $halo + 200.0)}]
+  set core_width [expr {max($core_width, $columns * ($macro_width + 2 * $halo) + $column_gap + 200.0)}]
   set die_width [expr {2 * ceil(($core_width + 2 * $ring_depth) / 2.0)}]
   set core_left [expr {ceil($ring_depth / $site_width) * $site_width}]
   set core_right [expr {floor(($die_width - $ring_depth) / $site_width) * $site_width}]

@@ -29,24 +29,35 @@ set master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [ord::dbu_to_microns [$master getWidth]]
 set bank_height [ord::dbu_to_microns [$master getHeight]]
 
+# BANK_COLUMNS = 2 sets the banks in two columns side by side, with the channels of both in line, so that
+# writes enter each channel at its west mouth and reads leave at its east mouth; BANK_COLUMN_GAP is the
+# width between the two columns' keep-outs
+set columns [expr {[env_var_exists_and_non_empty BANK_COLUMNS] ? $::env(BANK_COLUMNS) : 1}]
+set column_gap [expr {[env_var_exists_and_non_empty BANK_COLUMN_GAP] ? $::env(BANK_COLUMN_GAP) : 0.0}]
+if {$columns ni {1 2} || $count % $columns != 0} {
+  utl::error FLW 924 "macros: $count banks do not fill $columns columns"
+}
+set per_column [expr {$count / $columns}]
+
 # channels and gaps
 # Mirrored pairs share a channel and an odd bank gets one of its own. Back-to-back edges carry no pins,
 # so the gap between groups stays small and the room goes to the channels.
-set pairs [expr {$count / 2}]
-set single [expr {$count % 2}]
+set pairs [expr {$per_column / 2}]
+set single [expr {$per_column % 2}]
 set groups [expr {$pairs + $single}]
 set gap 10.0
 set least_margin 60.0
-set free [expr {$core_top - $core_bottom - $count * $bank_height - ($groups - 1) * $gap - 2 * $least_margin}]
-set channel [expr {min(120.0, $free / $groups)}]
+set free [expr {$core_top - $core_bottom - $per_column * $bank_height - ($groups - 1) * $gap - 2 * $least_margin}]
+set channel_height [expr {[env_var_exists_and_non_empty BANK_CHANNEL_HEIGHT] ? $::env(BANK_CHANNEL_HEIGHT) : 120.0}]
+set channel [expr {min($channel_height, $free / $groups)}]
 if {$channel < 2 * $halo_y + 20.0} {
   utl::error FLW 921 "macros: channels of $channel um are too narrow for $count banks"
 }
-set column [expr {$count * $bank_height + $groups * $channel + ($groups - 1) * $gap}]
+set column [expr {$per_column * $bank_height + $groups * $channel + ($groups - 1) * $gap}]
 
 # BANK_COLUMN_WEST sets the share of the spare width west of the column (the parent: 0.7, east of
 # centre), and BANK_COLUMN_SOUTH the share of the spare height south of it (centred if unset)
-set spare [expr {$core_right - $core_left - $bank_width - 2 * $halo_x}]
+set spare [expr {$core_right - $core_left - $columns * ($bank_width + 2 * $halo_x) - ($columns - 1) * $column_gap}]
 set west_share [expr {[env_var_exists_and_non_empty BANK_COLUMN_WEST] ? $::env(BANK_COLUMN_WEST) : 0.7}]
 set x [snap [expr {$core_left + $west_share * $spare + $halo_x}] $core_left $site_width]
 if {[env_var_exists_and_non_empty BANK_COLUMN_SOUTH]} {
@@ -56,16 +67,28 @@ if {[env_var_exists_and_non_empty BANK_COLUMN_SOUTH]} {
   set y [snap [expr {($core_bottom + $core_top - $column) / 2.0}] $core_bottom $row_height]
 }
 
-# pins of the lower bank of a pair face up (MX), those of the upper one down (R0)
+set column_x [list $x]
+if {$columns == 2} {
+  lappend column_x [snap [expr {$x + $bank_width + 2 * $halo_x + $column_gap}] $core_left $site_width]
+}
+
+set y_first $y
+
+# pins of the lower bank of a pair face up (MX), those of the upper one down (R0); in two columns the
+# banks go by rows of pairs, west pair first
 set index 0
 for {set group 0} {$group < $groups} {incr group} {
-  set lower [lindex $banks $index]
-  place_macro -macro_name $lower -location [list $x $y] -orientation MX
-  incr index
-  if {$group < $pairs} {
-    set upper [lindex $banks $index]
-    place_macro -macro_name $upper -location [list $x [expr {$y + $bank_height + $channel}]] -orientation R0
+  foreach column_left $column_x {
+    set lower [lindex $banks $index]
+    place_macro -macro_name $lower -location [list $column_left $y] -orientation MX
     incr index
+    if {$group < $pairs} {
+      set upper [lindex $banks $index]
+      place_macro -macro_name $upper -location [list $column_left [expr {$y + $bank_height + $channel}]] -orientation R0
+      incr index
+    }
+  }
+  if {$group < $pairs} {
     set y [expr {$y + 2 * $bank_height + $channel + $gap}]
   } else {
     set y [expr {$y + $bank_height + $channel + $gap}]
@@ -74,10 +97,27 @@ for {set group 0} {$group < $groups} {incr group} {
 foreach name $banks {
   [$block findInst $name] setPlacementStatus FIRM
 }
-utl::info FLW 922 [format "macros: %d banks at x %.2f, channels %.1f um" $count $x $channel]
+utl::info FLW 922 [format "macros: %d banks at x %s, channels %.1f um" $count [join [lmap left $column_x {format %.2f $left}] " and "] $channel]
 
-# halos are kept free of cells
+# halos are kept free of cells, and so is the gap between two columns, a routing channel for the
+# nets that pass between the rows of channels
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+if {$columns == 2 && $column_gap > 0} {
+  set gap_left [expr {[lindex $column_x 0] + $bank_width + $halo_x}]
+  set gap_right [expr {[lindex $column_x 1] - $halo_x}]
+  create_blockage -region [list $gap_left [expr {$y_first - $halo_y}] $gap_right [expr {$y - $gap + $halo_y}]]
+
+  # BANK_MOUTH_MAX_DENSITY: the channel rows on either side of the central channel, which the west column's
+  # read word crosses, take cells at a lower density
+  if {[env_var_exists_and_non_empty BANK_MOUTH_MAX_DENSITY]} {
+    set channel_bottom [expr {$y_first + $bank_height + $halo_y}]
+    for {set group 0} {$group < $pairs} {incr group} {
+      set bottom [expr {$channel_bottom + $group * (2 * $bank_height + $channel + $gap)}]
+      create_blockage -region [list [expr {$gap_left - 60.0}] $bottom [expr {$gap_right + 60.0}] \
+        [expr {$bottom + $channel - 2 * $halo_y}]] -max_density $::env(BANK_MOUTH_MAX_DENSITY)
+    }
+  }
+}
 foreach name $banks {
   set box [[$block findInst $name] getBBox]
   create_blockage -region [list \

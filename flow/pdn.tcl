@@ -27,7 +27,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_rows 1 -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # banks: Metal5 straps over each bank cross its Metal4 supply pins and stop at its edges, out of the channels
-define_pdn_grid -name banks -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary \
+set bank_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "BLOCK" && $master ni $bank_masters} {
+    lappend bank_masters $master
+  }
+}
+define_pdn_grid -name banks -macro -cells $bank_masters -grid_over_boundary \
   -voltage_domains CORE -halo 0
 add_pdn_stripe -grid banks -layer Metal5 -width 4.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
