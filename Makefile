@@ -1,8 +1,9 @@
 NUM_CORES := 8
 export NUM_CORES
 
-# Two products come from the same sources: Chakwal-FSD with ten buffers (PRODUCT=chakwal) and the
-# six-buffer derivative (PRODUCT=chakwal6), each with its own flow settings, build folder and hand-off.
+# Three products come from the same sources: Chakwal-FSD with ten buffers (PRODUCT=chakwal), the
+# six-buffer derivative (PRODUCT=chakwal6) and the deep-buffer derivative with eight buffers of 1,024-word
+# banks (PRODUCT=chakwal8d), each with its own flow settings, build folder and hand-off.
 PRODUCT ?= chakwal
 ifeq ($(PRODUCT),chakwal)
 BUILD := build/flow
@@ -16,8 +17,14 @@ FLOW_CONFIGS := flow/config.mk flow/chakwal6.mk
 HANDOFF := build/chakwal6
 GRADES := chakwal6_fast chakwal6
 RTL_DEFINES := CHAKWAL_BUFFERS=6
+else ifeq ($(PRODUCT),chakwal8d)
+BUILD := build/flow8d
+FLOW_CONFIGS := flow/config.mk flow/chakwal8d.mk
+HANDOFF := build/chakwal8d
+GRADES := chakwal8d_fast chakwal8d
+RTL_DEFINES := CHAKWAL_BUFFERS=8 CHAKWAL_DEEP_BANKS
 else
-$(error PRODUCT is chakwal or chakwal6, not $(PRODUCT))
+$(error PRODUCT is chakwal, chakwal6 or chakwal8d, not $(PRODUCT))
 endif
 FLOW_CONFIG := $(lastword $(FLOW_CONFIGS))
 export FLOW_CONFIG_FILES := $(FLOW_CONFIGS)

@@ -1,6 +1,3 @@
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
 # Power, drop and current density take the workload's activity over its 192 frames of full-rate traffic alone,
 # from the capture of the first stored frame's first symbol to that of the last frame's last symbol, so the
 # set-up before lock and the drain and counter reads after it do not dilute the average.

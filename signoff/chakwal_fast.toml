@@ -2,6 +2,9 @@ include = ["signoff/chakwal_fast.limits.toml", "signoff/chakwal_common.toml"]
 design = "design_fast.json"
 patience = 4
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # the routed layout as a database, because a DEF read with the kit's cell and macro views alone loses the pads
 [files]
 synth = "build/chakwal/synth.v"

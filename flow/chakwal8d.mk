@@ -1,0 +1,41 @@
+# deep-buffer derivative: the parent's settings, with 1,024-word banks in two columns and its own outline
+include $(DESIGN_HOME)/flow/config.mk
+
+SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# floorplan
+# The pad columns set the height, as in the parent. The width is the wider of 52% utilization (a core of
+# 1,944 um) and the two bank columns with their halos, the routing channel between them and the two strips,
+# measured at global route (2,044 um), which leaves about 50% utilization.
+export TARGET_UTILIZATION = 50
+export DIE_AREA = 0 0 2764 3320
+export CORE_AREA = 360 362.88 2404 2959.74
+
+# two columns of mirrored pairs, channels in line across both, logic in full-width fields north and south
+export BANK_COLUMNS = 2
+export BANK_COLUMN_GAP = 80
+export BANK_COLUMN_WEST = 0.58
+export BANK_COLUMN_SOUTH = 0.5
+# channels 60 um taller than the parent's, for the west column's read word and the nets from the central
+# channel that run along them
+export BANK_CHANNEL_HEIGHT = 180
+# the west column's read word crosses into the east column along the channels, so the channel rows
+# within 60 um of the central channel take cells at a lower density
+export BANK_MOUTH_MAX_DENSITY = 70
+
+# spares: 18 clusters of 23 cells, 2% of the logic cells, the north and south fields as regions of their own
+export SPARE_CLUSTERS = 18
+export SPARE_NORTH_SOUTH = 1
+export SPARE_TRUNK = pad
+
+# clock tree
+# Each bank's clock branches off at the end of the core_clk trunk for the largest lead that its inputs
+# allow, and its read capture registers are clocked late, so that the 1,024-word bank's read, longer
+# than the fast grade's period, takes skew from both of its neighbouring stages.
+export BANK_LEAD = trunk
+export BANK_INPUT_SETUP_TARGET = 0.35
+export BANK_CAPTURE_LAG = sg13g2_dlygate4sd1_1
+export BANK_READ_SETUP_TARGET = 0.35
+# the divider drives the clock mux alone, so that its data wires do not slow the divided clock's edge,
+# from which the ready paths into core_clk start
+export DIVIDER_CLOCK_ONLY = 1
