@@ -39,3 +39,8 @@ export BANK_READ_SETUP_TARGET = 0.35
 # the divider drives the clock mux alone, so that its data wires do not slow the divided clock's edge,
 # from which the ready paths into core_clk start
 export DIVIDER_CLOCK_ONLY = 1
+
+# hold ECO
+# The ECO's extraction reads the bank clocks, which branch off early over long wires, about 0.06 ns
+# earlier at the fast corner than sign-off's does, so the bank inputs are held to a larger margin.
+export ECO_BANK_HOLD_MARGIN = 0.2

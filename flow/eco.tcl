@@ -237,16 +237,23 @@ proc net_driver {net} {
 }
 
 # what each end under the margin misses, by corner
+# ECO_BANK_HOLD_MARGIN holds the bank inputs to a margin of their own: where the bank clocks branch off
+# early over long wires, this extraction reads their clock earlier at the fast corner than sign-off's does
 proc ends_missing {block scenes margin} {
+  set bank_margin [expr {[info exists ::env(ECO_BANK_HOLD_MARGIN)] && $::env(ECO_BANK_HOLD_MARGIN) ne "" ? $::env(ECO_BANK_HOLD_MARGIN) : $margin}]
   set missing [dict create]
   foreach scene $scenes {
     set corner [lindex [split $scene _] end]
-    foreach {name slack} [ends_under $scene $margin] {
+    foreach {name slack} [ends_under $scene [expr {max($margin, $bank_margin)}]] {
       set term [load_term $block $name]
       if {$term eq "NULL"} {
         utl::error FLW 971 "eco: no pin to delay for $name"
       }
-      set need [expr {$margin - $slack}]
+      set end_margin [expr {[[[$term getInst] getMaster] isBlock] ? $bank_margin : $margin}]
+      if {$slack > $end_margin} {
+        continue
+      }
+      set need [expr {$end_margin - $slack}]
       if {![dict exists $missing $term $corner] || [dict get $missing $term $corner] < $need} {
         dict set missing $term $corner $need
       }
