@@ -21,3 +21,28 @@ hold-cells:
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/hold_cells.tcl > $(HOLD_CELLS_REPORT).log 2>&1 \
 	  || (tail -20 $(HOLD_CELLS_REPORT).log; false)
 	@cat $(HOLD_CELLS_REPORT)
+
+# each bank's clock lead and capture lag against its input registers, and the setup at slow and hold at
+# fast of its three stages, on the parasitics that a sign-off run extracted
+BANK_STAGES_SIGNOFF ?= $(SIGNOFF_OUT)
+BANK_STAGES_REPORT ?= build/reports/$(SIGNOFF_NAME)/bank_stages.txt
+BANK_STAGES_SDC ?= $(if $(findstring _fast,$(SIGNOFF_NAME)),constraints/func_fast.sdc,constraints/func.sdc)
+BANK_STAGES_LIBS_slow = $(SLOW_LIB_FILES)
+BANK_STAGES_LIBS_fast = $(FAST_LIB_FILES)
+
+.PHONY: bank-stages
+
+bank-stages:
+	@mkdir -p $(dir $(BANK_STAGES_REPORT))
+	@rm -f $(BANK_STAGES_REPORT)
+	@for corner in slow fast; do \
+	  spef=$(BANK_STAGES_SIGNOFF)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; *) echo fast_1p32V_m40C;; esac).spef; \
+	  test -f $$spef || { echo "bank stages: CANNOT RUN, no $$spef"; exit 2; }; \
+	  libs="$(BANK_STAGES_LIBS_slow)"; test $$corner = fast && libs="$(BANK_STAGES_LIBS_fast)"; \
+	  LEF_FILES="$(LEF_FILES)" CORNER=$$corner CORNER_LIBS="$$libs" ODB_FILE=$(SIGNOFF_HANDOFF)/final.odb \
+	    SDC_FILE=$(BANK_STAGES_SDC) SPEF_FILE=$$spef $(OPENROAD) -no_init -no_splash -exit scripts/bank_stages.tcl \
+	    > $(BANK_STAGES_REPORT).$$corner.log 2>&1 || { tail -5 $(BANK_STAGES_REPORT).$$corner.log; exit 2; }; \
+	  grep -q '^bank stages: CANNOT RUN' $(BANK_STAGES_REPORT).$$corner.log && { grep '^bank stages' $(BANK_STAGES_REPORT).$$corner.log; exit 2; }; \
+	  sed -n '/^corner /,$$p' $(BANK_STAGES_REPORT).$$corner.log >> $(BANK_STAGES_REPORT); \
+	done
+	@cat $(BANK_STAGES_REPORT)
