@@ -196,9 +196,11 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(addprefix signoff-,$(GRADES))
 
-# both products, one after the other, since four sign-off runs at once would not fit in memory
+# every product, the deep-buffer derivative first, one after the other, since six sign-off runs at once
+# would not fit in the machine
 .PHONY: signoff-products
 signoff-products:
+	$(MAKE) --no-print-directory PRODUCT=chakwal8d signoff
 	$(MAKE) --no-print-directory PRODUCT=chakwal signoff
 	$(MAKE) --no-print-directory PRODUCT=chakwal6 signoff
 

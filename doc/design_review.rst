@@ -530,3 +530,107 @@ before work started.
        its bank-lead rule is a setting that the parent leaves unset.
      - ``make final`` of the parent at the head gives release 2.0's DEF
        (2be99dd38667).
+
+Deep-buffer derivative (release 2.2)
+------------------------------------
+
+Release 2.2 adds Chakwal-FSD-8D, a pin-compatible derivative with eight
+buffers, each one 1024x64 bank of eight frames, in two bank columns
+(Chakwal-FSD specification, Deep-buffer derivative). Rows DD-1 to DD-5 give
+the faults found in the plan for it before work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DD-1
+     - serious
+     - The 1024x64 read access is 7.27 to 7.58 ns at the slow corner, about
+       0.90 ns longer than the 512x64's with the derate and longer than the
+       fast grade's 6.956 ns period. At Chakwal-FSD-6's leads (1.07 to
+       1.61 ns, already the highest taps of the hook) the deeper reads keep
+       about -0.04 and +0.08 ns. A lead that alone balanced read and input
+       setup would need 2.25 to 2.45 ns, about the whole ``core_clk``
+       insertion delay. The plan also booked the lead's cost to input
+       hold, which a lead improves.
+     - The read takes skew from both of its neighbouring stages. Each
+       bank's clock buffer taps where its path leaves the ``core_clk``
+       trunk, through one branch buffer per column, and each bank's read
+       capture registers are clocked late through four or five
+       ``sg13g2_dlygate4sd1_1`` ahead of their clock gate. At sign-off of the
+       fast grade the leads are 0.70 to 1.17 ns at slow and 0.21 to 0.48 ns
+       at fast against the bank's input registers, the lags 0.80 to
+       1.12 ns and 0.29 to 0.42 ns. Input setup is at least +1.211 ns, read
+       setup +0.219 ns and capture-to-mux setup +0.615 ns at slow, and
+       capture hold +1.547 ns at fast. A lead costs input setup only.
+     - ``make bank-stages`` on the parasitics of the derivative's sign-off
+       run, in the deep-buffer derivative's run record. The clock-tree log
+       of each bank's lead and lag.
+   * - DD-2
+     - serious
+     - The planned two-cycle fallback breaks on back-to-back reads of one
+       bank. The arbiter grants a stream words k and k+1 of one bank on
+       consecutive edges, and the read-only element of March C- reads every
+       cycle, so a capture two cycles after word k's edge takes word k+1 at
+       both corners. It would also bring the tag latency at the fast
+       grade's pads to about 21.36 cycles.
+     - The read stays one cycle, which the lead and lag of DD-1 allow. No
+       two-cycle read is built.
+     - The bench at eight deep buffers and the BIST check at both periods.
+       Sign-off setup on the bank paths. The latency check at both grades.
+   * - DD-3
+     - moderate
+     - The macro placement script stacks every bank in one column, so eight
+       336.46 um banks leave -245 um of free height and the script stops.
+       The grid script straps only the 512x64 master, so the 1024x64's
+       Metal4 ``VDD``, ``VSS`` and ``VDDARRAY`` pins stay unconnected and
+       CI fails on an unconnected supply.
+     - A two-column mode selected by ``BANK_COLUMNS``, with a routing
+       channel between the columns that is kept free of cells
+       (``BANK_COLUMN_GAP``). Straps on every SRAM master in the design. A
+       width rule that counts both columns and the channel, and a
+       correlator area that ends at the west column. The released layouts
+       must stay as they are.
+     - ``make final`` of the released products at the head, which must
+       give their DEFs ``2be99dd38667`` and ``7fd3b10b09cb``. The
+       derivative's floorplan check and early sign-off in CI.
+   * - DD-4
+     - moderate
+     - Besides the slot guards and the read address, ``buffer_of``
+       (``slot >> 2``), the free-slot search over four occupancy bits, the
+       write address (``{write_slot[1:0], write_word}``) and the BIST
+       address (9 bits, last word ``9'h1FF``) assume four frames. With only
+       the guards and the read address changed, buffer 0's fifth frame
+       overwrites its fourth while queued, slot 8 maps to bank 2, and BIST
+       never tests words 512 to 1,023.
+     - Every depth-dependent item is derived from ``SLOTS_PER_BUFFER`` and
+       ``BANK_WORDS``, which the define ``CHAKWAL_DEEP_BANKS`` sets, and
+       the bank wrapper picks the macro by the same define. The guards
+       hold at a power-of-two slot count, which also admits eight buffers
+       of four frames. The four-frame builds at ten and six buffers
+       synthesize to netlists byte-identical to release 2.1's.
+     - The bench at eight deep buffers with its buffer-full and stall cases
+       (``make bench-counts`` and its run record). The BIST check with a
+       stuck bit above word 511 (bank 5, word ``2A5``). The equivalence
+       checker's proof of the head RTL against release 2.1's synthesized
+       netlists of both four-frame products, from reset, 30 and 26 boxes.
+   * - DD-5
+     - moderate
+     - BIST over 1,024 words takes about 10,250 core cycles (71.3 us at
+       143.75 MHz, 89.1 us at 115 MHz) against the interface's about 5,200
+       (45 us), so a host that polls ``STATUS`` at 50 us still finds BIST
+       busy. The interface also says that eight buffers are unsupported
+       and that banks hold four slots.
+     - The interface gives the BIST length of each product, the frames per
+       buffer in ``BUFFERS[5:4]`` (``18`` in the derivative, the four-frame
+       products as released), the storage per stream and the supported
+       builds, 6 to 10 buffers of four frames and 8 of eight.
+     - The BIST check on the final netlist at both periods, which fails a
+       run whose length is not March C- over the bank's words. The bench's
+       check of ``BUFFERS``, and the Chakwal-FSD interface read against the
+       bench.

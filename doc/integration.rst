@@ -1176,6 +1176,103 @@ in ``runs/handoff6/fast`` and ``runs/handoff6/standard`` come from the
 release run. Pad positions and the spare clusters are read from the
 layout's DEF, and the bank clock leads from its clock-tree log.
 
+Deep-buffer derivative
+----------------------
+
+Chakwal-FSD-8D is the same chip with eight buffers of eight frames, in
+1024x64 banks, on a wider die (Chakwal-FSD specification, Deep-buffer
+derivative). Its pinout, pad order, pad sides and bond-out are those of
+Chakwal-FSD, and the die is 556 um wider, which the package must allow for.
+Everything in these notes holds for it except what this section gives.
+
+.. list-table:: Chakwal-FSD-8D against Chakwal-FSD
+   :header-rows: 1
+
+   * - item
+     - Chakwal-FSD
+     - Chakwal-FSD-8D
+   * - die with seal ring and fill
+     - 2,208 x 3,320 um
+     - 2,764 x 3,320 um
+   * - signal pads, supply pads, order and sides
+     - 60 signal, ten supply pairs
+     - the same
+   * - west and east pad columns
+     - as under Pads
+     - the same heights, the east column 556 um further east with the die
+       edge
+   * - north and south pad pitch
+     - 196 um, first pad centre at x = 418 um
+     - 265 um, first pad centre at x = 452 um
+   * - ``BUFFERS`` register
+     - ``0000000A``
+     - ``00000018``
+   * - frames per buffer
+     - 4
+     - 8
+   * - frames held, and per stream with the reset stream map
+     - 40: 12, 12, 8, 8
+     - 64: 16, 16, 16, 16
+   * - ``BIST_RESULT``
+     - bits 9 to 0
+     - bits 7 to 0
+   * - BIST run
+     - 5,127 core cycles
+     - 10,247 core cycles
+   * - layout
+     - ``make final``, ``build/chakwal``
+     - ``make final PRODUCT=chakwal8d``, ``build/chakwal8d``
+   * - hand-off views
+     - ``make views``, ``build/views``
+     - ``make views PRODUCT=chakwal8d``, ``build/views8d``
+
+Frames per buffer
+~~~~~~~~~~~~~~~~~
+
+Software reads the buffer count from ``BUFFERS[3:0]`` and the frames per
+buffer as 4 << ``BUFFERS[5:4]``. Chakwal-FSD reads ``0000000A``,
+Chakwal-FSD-6 ``00000006`` and Chakwal-FSD-8D ``00000018``, eight buffers of
+eight frames. Software written for the released products that takes the
+whole register as the buffer count reads 24 on the derivative and must mask
+bits [3:0].
+
+Storage and a stalled stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the reset stream map every stream has two buffers, 16 frames, about
+164 us of full-rate input for its channels, before their frames are dropped
+and counted in ``DROP_FULL``. In the parent a stopped stream 0 or 1 holds
+about 123 us and a stopped stream 2 or 3 about 82 us.
+
+Memory BIST
+~~~~~~~~~~~
+
+The procedure is the parent's. A run takes 10,247 core cycles, 71.3 us at
+the fast grade and 89.1 us at the standard grade, twice the parent's, so a
+host that polls
+``STATUS`` for ``bist_done`` must allow for that length. The BIST check on
+the final netlist places a stuck bit in bank 5 at word ``2A5``, above the
+words of the parent's banks, and expects bank 5 alone to fail, with
+``BIST_RESULT`` reading ``00000020``.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make final PRODUCT=chakwal8d`` leaves the layout in ``build/chakwal8d``,
+and ``make views PRODUCT=chakwal8d`` writes the views into
+``build/views8d`` under the same file names and with the same recipe as the
+parent's. The scan chain description is
+``build/flow8d/results/ihp-sg13g2/chakwal/base/scan_chains.txt``, in the same
+format, for 16 chains of 107 to 393 flops.
+
+The supplies, clocks, port budgets, tag latency limit and test mode are the
+parent's. Each bank is clocked from the end of the ``core_clk`` trunk, ahead
+of its input registers, and its read capture registers are clocked late
+(Chakwal-FSD specification, Deep-buffer derivative). A model of the chip
+that takes the bank clocks in step with the registers misses the bank
+reads at the fast grade and hold at the bank inputs. The layout carries 18 spare clusters of the parent's kit, 414 cells,
+which the floorplan check counts by type and region.
+
 Runs behind the figures
 -----------------------
 

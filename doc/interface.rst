@@ -9,11 +9,37 @@ storage streams carry the buffered frames to the station recorder over a
 counters, and starts memory BIST.
 
 Everything here is seen at the chip's pads. Names in ``code`` are ports,
-registers or fields. ``NUM_BUFFERS`` is 10 in Chakwal-FSD and 6 in the
-six-buffer derivative Chakwal-FSD-6, which is otherwise the same chip. The
-rules below are written for any value from 6 to 10, but only 6 and 10 are
-built and verified. At 8 buffers the slot count is a power of two and the
-RTL's range test on slot numbers fails, so that count is not supported.
+registers or fields. Three products are made from the same design and are
+otherwise the same chip. They differ in the number of buffers
+(``NUM_BUFFERS``) and in the number of frames that each buffer holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - ``NUM_BUFFERS``
+     - frames per buffer
+     - frames held
+     - ``BUFFERS`` reads
+   * - Chakwal-FSD
+     - 10
+     - 4
+     - 40
+     - ``0000000A``
+   * - Chakwal-FSD-6
+     - 6
+     - 4
+     - 24
+     - ``00000006``
+   * - Chakwal-FSD-8D
+     - 8
+     - 8
+     - 64
+     - ``00000018``
+
+The rules below hold for every supported build: 6 to 10 buffers of four
+frames, and 8 buffers of eight frames. The testbench is run at each of them,
+and the three products above are the builds that are laid out.
 
 Ports
 -----
@@ -262,7 +288,8 @@ arrived, the router applies these rules in order:
    ``rst_n`` and the counts differ, the count gap flag is set and
    ``COUNT_GAPS`` counts. The expected count becomes the frame count plus
    one, modulo 2^24, and the VCID is marked as seen.
-4. All four slots of the buffer are occupied: dropped, ``DROP_FULL`` counts.
+4. Every slot of the buffer is occupied (four, or eight in Chakwal-FSD-8D):
+   dropped, ``DROP_FULL`` counts.
 5. Otherwise the frame is stored in a free slot of the buffer,
    ``FRAMES_STORED`` counts, and the buffer's stream is taken from
    ``STREAM_MAP`` at this moment.
@@ -356,6 +383,35 @@ ready, the second tag word of a frame is launched at most 22 core cycles
 (191.3 ns, or 153.0 ns in the fast grade) after the last symbol of the frame's header (octet 5) has been
 presented at the west pads, counted from the ``sym_clk`` edge one period
 before the edge that captures it, with the east pad delay included.
+
+Storage per stream
+~~~~~~~~~~~~~~~~~~
+
+A stream whose ready stays low keeps its stored frames, and the other
+streams go on. Once the buffers of that stream are full, rule 4 drops the
+further frames of the channels mapped to them. At the full input rate one
+frame arrives about every 10.24 us, so while all the input goes to its
+channels a stream can be stopped for about 10.24 us for each frame that its
+buffers hold. With the reset stream map (buffer b on stream b mod 4) the
+streams hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - streams 0 and 1
+     - streams 2 and 3
+   * - Chakwal-FSD
+     - 3 buffers, 12 frames, about 123 us
+     - 2 buffers, 8 frames, about 82 us
+   * - Chakwal-FSD-6
+     - 2 buffers, 8 frames, about 82 us
+     - 1 buffer, 4 frames, about 41 us
+   * - Chakwal-FSD-8D
+     - 2 buffers, 16 frames, about 164 us
+     - 2 buffers, 16 frames, about 164 us
+
+``STREAM_MAP`` can give a stream more buffers.
 
 Clock domains and resets
 ------------------------
@@ -524,8 +580,9 @@ writes.
    * - ``0A``
      - ``BUFFERS``
      - RO
-     - ``NUM_BUFFERS``
-     - [3:0] number of frame buffers
+     - by product, see above
+     - [3:0] ``NUM_BUFFERS``, [5:4] frame depth code, frames per buffer
+       4 << [5:4]
    * - ``10`` to ``19``
      - counters
      - RO
@@ -536,6 +593,10 @@ writes.
      - RW
      - ``0``
      - [3:0] ``buffer``, [8] ``enable``
+
+``BUFFERS[5:4]`` is 0 for four frames per buffer and 1 for eight, so the
+products with four frames read ``BUFFERS`` as released. Software must take
+the buffer count from bits [3:0] alone.
 
 ``sync_state`` is the synchronizer state. ``rx_in_reset`` and
 ``tx_in_reset`` are high while the receive and transmit resets are in
@@ -600,8 +661,35 @@ While BIST runs, the receive and transmit resets stay in effect whatever
 ``CONTROL`` says. When it ends, every slot of every buffer is free,
 ``bist_busy`` falls, ``bist_done`` rises, ``BIST_RESULT`` shows the banks that
 failed and ``bist_pass`` is set if none did. The resets then follow
-``CONTROL`` again. A run takes about 5,200 core cycles (45 us). The contents
-of the banks are lost.
+``CONTROL`` again. The contents of the banks are lost.
+
+A run takes ten core cycles for each word of a bank, plus a few cycles to
+drain the compare, and depends on the bank depth. A host that polls
+``STATUS`` must allow for the length of its product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - words per bank
+     - core cycles
+     - at 115 MHz
+     - at 143.75 MHz
+   * - Chakwal-FSD
+     - 512
+     - 5,127
+     - 44.6 us
+     - 35.7 us
+   * - Chakwal-FSD-6
+     - 512
+     - 5,127
+     - 44.6 us
+     - 35.7 us
+   * - Chakwal-FSD-8D
+     - 1,024
+     - 10,247
+     - 89.1 us
+     - 71.3 us
 
 Where requests meet
 -------------------

@@ -17,6 +17,8 @@ finding or a failing test. Release 1.1 changed it to gate the clocks of
 registers that release 1.0's power report showed clocked while idle (see
 Clock gates), release 1.2 added the replay flag, and release 2.0 changed the
 ready capture and the BIST compare for the fast grade (see Speed grades).
+Release 2.2 derives every item that depends on the bank depth from the
+package, for the deep-buffer derivative (see Deep-buffer derivative).
 Figures marked as planned come from estimates and are replaced by measured
 figures from the runs.
 
@@ -41,7 +43,7 @@ The router reads the primary header, looks up the channel map and the
 expected frame count of the VCID, forms the 32-bit tag and writes the frame
 as 128 words of 64 bits into a free slot of its buffer. Word 0 holds the tag
 and header octets 0 to 3. Each buffer is one single-port SRAM bank of four
-slots.
+slots, or of eight in the deep-buffer derivative.
 
 The stream arbiter reads the banks, stages 64-bit words for each stream and
 sends one 16-bit word per ``out_clk`` cycle through the east boundary
@@ -457,8 +459,10 @@ under the 22-cycle limit (RP-5).
 Frame buffers
 ~~~~~~~~~~~~~
 
-Each bank has four slots, and each slot is tracked separately: occupied,
-stream, order within its stream, read position, fill mark and discard mark.
+Each bank has ``SLOTS_PER_BUFFER`` slots, four with the 512-word bank and
+eight with the 1,024-word bank of the deep-buffer derivative. Each slot is
+tracked separately: occupied, stream, order within its stream, read
+position, fill mark and discard mark.
 A slot is occupied from its first write until its last word has been read
 from the bank or the slot is discarded. Slots are freed in any order. Each
 stream reads its oldest frame, and the frames of one stream leave in the
@@ -510,8 +514,10 @@ Memories
 --------
 
 Each buffer is one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 by 191.34 um)
-behind ``buffer_bank``, the only module that names the macro. Slot s, word w
-is at address 128s+w. ``A_DLY`` is tied high and ``A_BM`` and ``A_BIST_BM``
+behind ``buffer_bank``, the only module that names the macro. The deep-buffer
+derivative uses ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 by 336.46 um)
+instead, which the wrapper selects by the define ``CHAKWAL_DEEP_BANKS``.
+Slot s of a bank, word w is at address 128s+w. ``A_DLY`` is tied high and ``A_BM`` and ``A_BIST_BM``
 are all ones. All signal pins lie on one long edge. Tie cells for constant
 pins are shared between neighbouring pins.
 
@@ -556,7 +562,8 @@ with ``A_BIST_CLK`` on the bank clock and ``A_BIST_EN`` selecting the port.
 The pattern and compare logic stay inside each ``buffer_bank``, so only a
 narrow control and status bus leaves the bank and the functional inputs carry
 no test mux. ``mbist_ctrl`` sequences the elements. A run takes 10 operations
-on each of the 512 words, 5,120 core cycles, after which all slots are free
+on each of the 512 words, 5,120 core cycles (10,240 over the 1,024 words of
+the deep-buffer derivative), after which all slots are free
 and all stream queues are empty. ``bist_done`` and the failing banks are
 reported to the register file with a one-cycle pulse.
 
@@ -1723,6 +1730,444 @@ one hold ECO and a GDS with seal ring and fill. Each bank's clock lead is
 taken past the level that hold needs for as long as the worse of its read
 and input setup at the slow corner still improves. The parent keeps its
 hold-only rule.
+
+Deep-buffer derivative
+----------------------
+
+Chakwal-FSD-8D is a pin-compatible version of the chip for stations whose
+recorder can pause for longer. It has eight buffers, and each buffer is one
+1024x64 bank (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) of eight frames, so the
+chip holds 64 frames instead of 40. The top module ``chakwal``, the ports,
+the pinout, pad order and pad sides, the ten supply pads, throughput, the
+tag latency limit, the registers, the interface contract and both speed
+grades are those of Chakwal-FSD. The RTL, model and testbench are shared.
+The derivative's design files (``design8d.json``, ``design8d_fast.json``)
+pass ``CHAKWAL_BUFFERS=8`` and ``CHAKWAL_DEEP_BANKS`` to the RTL and the
+testbench. The second define sets the package's bank depth ``BANK_WORDS`` to
+1,024 words instead of 512, from which the frames per buffer, the slot count
+and the bank address width follow, and ``buffer_bank`` picks the macro by the
+same define. ``make PRODUCT=chakwal8d`` builds the derivative with its own
+flow settings (``flow/chakwal8d.mk``, which include the parent's), build
+folders and hand-off.
+
+.. list-table:: What differs from Chakwal-FSD
+   :header-rows: 1
+
+   * - item
+     - Chakwal-FSD
+     - Chakwal-FSD-8D
+   * - ``NUM_BUFFERS``
+     - 10
+     - 8
+   * - frames per buffer (``SLOTS_PER_BUFFER``)
+     - 4
+     - 8
+   * - frames held
+     - 40
+     - 64
+   * - ``BUFFERS`` register
+     - ``0A``
+     - ``18``, eight buffers and depth code 1
+   * - bank macro
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um, 9-bit
+       address
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 x 336.46 um, 10-bit
+       address
+   * - BIST
+     - March C- over 512 words, about 5,200 core cycles
+     - March C- over 1,024 words, about 10,250 core cycles
+   * - ``BIST_RESULT``, used ``STREAM_MAP`` fields
+     - bits 9 to 0, buffers 0 to 9
+     - bits 7 to 0, buffers 0 to 7
+   * - channel map entries that drop their frames (``DROP_VCID``)
+     - buffer 10 to 15
+     - buffer 8 to 15
+   * - die
+     - 2,208 x 3,320 um
+     - 2,764 x 3,320 um
+   * - sign-off configurations
+     - ``chakwal``, ``chakwal_fast``
+     - ``chakwal8d``, ``chakwal8d_fast``
+
+As in the parent, one layout is built against the fast grade's constraints,
+and ``chakwal8d_fast`` (143.75 MHz) and ``chakwal8d`` (115 MHz) judge it at
+the clocks of each grade.
+
+The range guards on slot numbers (``word_err``, ``popped_next``) now also
+hold when the slot count is a power of two (see Depth-dependent RTL), so
+eight buffers of four frames, 32 slots, work as well as the other counts.
+The supported builds are 6 to 10 buffers of four frames and 8 buffers of
+eight frames. The testbench is run at each of them at both grades' core
+periods (``make bench-counts``).
+
+Storage per stream
+~~~~~~~~~~~~~~~~~~
+
+With the reset stream map every stream of the derivative has two buffers of
+eight frames. A recorder can therefore stop one stream for about 164 us of
+full-rate input to its channels before their frames are dropped and counted
+in ``DROP_FULL``, against 123 us on streams 0 and 1 and 82 us on streams 2
+and 3 of the parent. The four streams hold the same 16 frames each. The host
+can still give a stream more buffers with ``STREAM_MAP``.
+
+.. list-table:: Buffers and frames of each stream with the reset stream map (buffer b on stream b mod 4)
+   :header-rows: 1
+
+   * - stream
+     - Chakwal-FSD
+     - Chakwal-FSD-8D
+   * - 0
+     - buffers 0, 4, 8: 12 frames, about 123 us
+     - buffers 0, 4: 16 frames, about 164 us
+   * - 1
+     - buffers 1, 5, 9: 12 frames, about 123 us
+     - buffers 1, 5: 16 frames, about 164 us
+   * - 2
+     - buffers 2, 6: 8 frames, about 82 us
+     - buffers 2, 6: 16 frames, about 164 us
+   * - 3
+     - buffers 3, 7: 8 frames, about 82 us
+     - buffers 3, 7: 16 frames, about 164 us
+
+Depth-dependent RTL
+~~~~~~~~~~~~~~~~~~~
+
+The released RTL assumed four frames per bank in more places than the slot
+count. Left as they were, buffer 0's fifth frame would overwrite its fourth
+while both are queued, slot 8 would map to bank 2, and BIST would never test
+words 512 to 1,023 (DD-4). Every such item now follows from three package
+parameters, which in turn follow from ``BANK_WORDS`` and the 128 words of a
+slot (``WORDS_PER_SLOT``).
+
+.. list-table:: Package parameters of the bank depth
+   :header-rows: 1
+
+   * - parameter
+     - derivation
+     - four frames
+     - eight frames
+   * - ``BANK_WORDS``
+     - 1,024 under ``CHAKWAL_DEEP_BANKS``, otherwise 512
+     - 512
+     - 1,024
+   * - ``BANK_ADDRESS_BITS``
+     - ``$clog2(BANK_WORDS)``
+     - 9
+     - 10
+   * - ``SLOTS_PER_BUFFER``
+     - ``BANK_WORDS / WORDS_PER_SLOT``
+     - 4
+     - 8
+   * - ``SLOT_INDEX_BITS``
+     - ``$clog2(SLOTS_PER_BUFFER)``
+     - 2
+     - 3
+
+.. list-table:: Items that depend on the bank depth
+   :header-rows: 1
+
+   * - item
+     - module
+     - as released
+     - now
+   * - buffer of a slot, ``buffer_of``
+     - ``frame_buffer``
+     - ``slot >> 2``
+     - ``slot >> SLOT_INDEX_BITS``
+   * - free-slot search
+     - ``frame_buffer``
+     - priority over four occupancy bits
+     - ``first_free`` over the buffer's ``SLOTS_PER_BUFFER`` bits, the last
+       slot when all are taken
+   * - ``buffer_full``
+     - ``frame_buffer``
+     - AND of the buffer's ``SLOTS_PER_BUFFER`` occupancy bits
+     - unchanged
+   * - write and read address
+     - ``frame_buffer``
+     - ``{slot[1:0], word}``, 9 bits
+     - ``{slot[SLOT_INDEX_BITS-1:0], word}``, ``BANK_ADDRESS_BITS``
+   * - slot range guards of ``word_err`` and ``popped_next``
+     - ``frame_buffer``
+     - slot number below the slot count, which the slot width truncates to
+       zero at a power of two, so that the guard always fails there
+     - ``in_table``, true for every slot when the count is a power of two
+       and otherwise the comparison as released
+   * - BIST address and its last word
+     - ``mbist_ctrl``, ``buffer_bank``
+     - 9 bits, ``9'h1FF``
+     - ``BANK_ADDRESS_BITS``, ``BANK_WORDS - 1``
+   * - bank macro
+     - ``buffer_bank``
+     - 512x64
+     - 1024x64 under ``CHAKWAL_DEEP_BANKS``
+   * - ``BUFFERS[5:4]``
+     - ``reg_file``
+     - zero
+     - ``SLOT_INDEX_BITS - 2`` when ``SLOT_INDEX_BITS`` exceeds 2, so the
+       four-frame products read as released
+
+At a slot count short of a power of two the guards still give a slot number
+past the table a value, for synthesis and the equivalence check, so the
+elaborated logic of the four-frame builds does not change. The builds at ten
+and six buffers synthesize to netlists byte-identical to those of release
+2.1, and the equivalence checker proved the head RTL of each equal to
+release 2.1's synthesized netlist from reset, with 30 and 26 boxes compared
+at their pins. The scripts' two-column mode and the straps on every SRAM
+master must leave the released layouts as they are, so ``make final`` of
+each released product at the head must give its release DEF
+(``2be99dd38667`` and ``7fd3b10b09cb``).
+
+The testbench takes every frames-per-buffer figure from the package or from
+``BUFFERS``, so that its stall, buffer-full and drop cases fill eight frames
+per buffer in the derivative. At ten and six buffers of four frames its
+cases and figures stay those of release 2.1. The BIST check on the final
+netlist places its stuck bit in bank 5 at word ``2A5``, above the words that
+a 512-word bank has.
+
+Outline
+~~~~~~~
+
+The pad columns set the height, 3,320 um as in the parent. The width is the
+wider of two figures, 52% core utilization and the two bank columns with
+their halos, the routing channel between them and two routing strips, sized
+by the track demand measured at global route (see Floorplan). The locked
+ceiling of 9,300,000 um2 allows a core of at most 2,081 um.
+
+.. list-table:: Core and die width (measured at the derivative's floorplan)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core height, as in the parent
+     - 2,596.86 um
+   * - standard cells of the synthesized netlist (20,426 logic cells, of
+       them 5,799 registers)
+     - 437,285 um2
+   * - the same, registers at the size of their scan twins, buffers aside
+     - 514,255 um2
+   * - SRAM, 8 x 263,946 um2
+     - 2,111,569 um2
+   * - core width at 52%, (0.514 + 2.112) mm2 / 0.52 / 2,596.86 um
+     - 1,944 um, a die of 2,664 um
+   * - two bank columns, each 784.48 um and two 25 um halos
+     - 1,668.96 um
+   * - routing channel between the columns, kept free of cells
+     - 80 um
+   * - west and east routing strips
+     - 170.84 and 124.28 um
+   * - core width, the wider figure, on the site grid
+     - 2,044.00 um
+   * - die width, core plus 2 x 360 um of ring, pads, bond pad and seal ring
+     - 2,764 um
+   * - die
+     - 2,764 x 3,320 um, 9.176 mm2, 25.2% above the parent
+   * - cells and SRAM over the core area at the floorplan
+     - 49.5%
+
+Floorplan
+~~~~~~~~~
+
+Eight 336.46 um banks would stack to 2,692 um, more than the core height, so
+they form two columns side by side. Each column holds two mirrored pairs
+whose pin edges face a shared horizontal channel, and the channels of the
+two columns lie in line, one channel per row of pairs across both columns.
+This keeps the parent's data flow. Write data enter each channel at its west
+mouth. Read data are captured beside the pins and multiplexed in the
+channel, so the west column's read word crosses the east column inside the
+channel on Metal3 and Metal5, which the straps over the banks leave free
+there. Buffers 0 to 3 lie in the south row (0 and 1 west, 2 and 3 east) and
+4 to 7 in the north row.
+
+The channels are 180 um tall (``BANK_CHANNEL_HEIGHT``), so each column is
+1,716 um tall. The columns are centred up the core, with fields of about
+440 um north and south, and placed across it so that the west strip is
+170.84 um and the east strip 124.28 um wide (``BANK_COLUMN_WEST`` 0.58),
+with an 80 um routing channel kept free of cells between their halos
+(``BANK_COLUMN_GAP``). The channel rows within 60 um of that channel take
+cells at a lower density (``BANK_MOUTH_MAX_DENSITY``). As placed, the
+correlator, the symbol FIFO and the sync state machine run up the west
+strip beside the pad registers, the router's VCID tables fill the south
+field, the register file and SPI lie in the south-west corner, the buffer
+control in the north field, and the arbiter along the north channel towards
+the east mouths. The correlator's lower placement density follows the
+parent's rule, west of the columns at mid-height, which here covers the
+correlator as placed (its registers lie between 1,236 and 1,897 um up the
+core, the area between 1,012 and 2,310 um).
+
+The banks block Metal1 to Metal4 and Metal5 runs east-west, so every wire
+between the two rows of channels, and between the channels and the fields,
+runs north-south on Metal2 and Metal4 where no bank lies: in the two strips
+and between the columns. The router leaves about 2.5 tracks per um of width
+there for signals, as in Chakwal-FSD-6. Two abutting columns leave only
+their two 25 um halos between them, about 125 tracks, for the 161 nets that
+run from channel to channel between the two rows, and candidate A's
+overflow lies in that seam. A gap open to cells does not add its tracks,
+because the placer fills it with the read mux and the arbiter, whose own
+nets then cross it: 315 nets in candidate B's 80 um gap, 158% of its
+tracks. A gap kept free of cells carries the through nets alone.
+
+The candidates were judged at global route against the fast grade's
+constraints at the slow corner, with ``scripts/strip_demand.tcl`` counting
+the nets that cross each strip at mid-height of each row of banks, and the
+Metal3 and Metal5 nets that cross each channel at the middle of each column
+and at the seam between them.
+
+.. list-table:: Floorplan candidates at global route (fast grade, slow corner)
+   :header-rows: 1
+
+   * - candidate
+     - between the columns
+     - die width
+     - overflow
+     - worst ``core_clk`` setup
+   * - A
+     - no gap, halos abutting, core 1,944 um
+     - 2,664 um
+     - 3,813 tracks, all vertical in the seam between the two channel rows
+     - -1.17 ns
+   * - B
+     - 80 um gap open to cells
+     - 2,744 um
+     - 6,703 tracks
+     - -0.52 ns
+   * - C
+     - 40 um gap open to cells
+     - 2,704 um
+     - 12,739 tracks
+     - -1.88 ns
+   * - E
+     - no gap, columns shifted west (strips of 137 um west and 238 um east)
+     - 2,764 um
+     - 4,162 tracks, again in the seam
+     - -0.56 ns
+   * - D
+     - 100 um gap kept free of cells, strips of 137.5 um, 120 um channels
+     - 2,764 um
+     - 80 tracks, horizontal, in the north channel beside the central
+       channel
+     - -0.64 ns, with the parent's bank clocks
+   * - D as taken
+     - 80 um gap kept free of cells, strips of 171 and 124 um, 180 um
+       channels, lower density at the channel mouths
+     - 2,764 um
+     - none; worst strip 78.7% (west), worst channel 60.1% (north channel,
+       west column) of the usable tracks
+     - +0.28 ns, with the bank timing below
+
+D's horizontal overflow lay where the nets from the central channel turn
+along the north channel beside the west column's read word and the write
+bus. Taller channels took it from 237 tracks at 120 um to 7 at 140 um and 1
+at 160 um, a narrower central channel gave its 20 um to the west strip
+(which had reached 98% of its tracks), and the last track at the east
+column's west mouth, where the gcells offer 19 horizontal tracks against
+about 22 nearby, went with 180 um channels and a lower cell density at the
+mouths. Detailed routing started with no overflow at global route.
+
+Bank timing
+~~~~~~~~~~~
+
+The 1024x64 bank's slow Liberty gives 7.27 to 7.58 ns from ``A_CLK`` to
+``A_DOUT``, against 6.42 to 6.73 ns for the 512x64, so the read is about
+0.90 ns longer with the derate and exceeds the fast grade's 6.956 ns
+period. Each bank sits between three stages of one core cycle. The input
+stage runs from the router's and the BIST controller's registers to the bank
+inputs, the read from ``A_CLK`` to the capture registers beside the pins,
+and the capture-to-mux stage from those registers through the read mux to
+the arbiter. A bank clock lead gives the read setup that the input stage
+loses, and a late clock on the capture registers gives the read setup that
+the capture-to-mux stage loses. The parent's hold-chosen leads left the
+deeper reads at -0.08 to -0.44 ns at the first clock-tree run, and a lead
+that alone balanced read and input setup would need about the whole
+``core_clk`` insertion delay, so the read takes skew from both of its
+neighbours.
+
+Each bank's clock buffer is fed where the bank's path leaves the
+``core_clk`` trunk, the earliest tap, and the clock-tree hook moves it to a
+later level only while the bank inputs have less than 0.35 ns of setup at
+the slow corner (``BANK_LEAD`` and ``BANK_INPUT_SETUP_TARGET``). The banks
+of each column share one ``sg13g2_buf_16`` at the tap, so the tapped net
+keeps its fanout within the limit of 8. A lead costs input setup alone,
+since it adds to input hold.
+
+Each bank's read capture registers take their clock through
+``sg13g2_dlygate4sd1_1`` cells placed ahead of their clock gate, one at a
+time while the read has less than 0.35 ns of setup at slow and the least of
+the three figures (read setup and capture-to-mux setup at slow, capture
+hold at fast) still grows (``BANK_CAPTURE_LAG``). Four or five cells were
+placed for each bank. The gate's enable and the scan path into the
+registers lose as much hold, which the hold ECO repairs. The hook logs each
+bank's lead (``FLW-0934``) and its lag with the three slacks
+(``FLW-0938``). The bank inputs are held to 0.2 ns of hold in the ECO
+(``ECO_BANK_HOLD_MARGIN``), because its extraction read the early branches'
+long wires about 0.07 ns faster at the fast corner than sign-off's did.
+
+At sign-off every stage must keep at least +0.10 ns of setup at the slow
+corner at the fast grade, and the capture registers at least +0.10 ns of
+hold at the fast corner. The 1024x64's fastest read access, about 2.5 ns
+after derate, bounds the lead and lag that this hold allows. The read stays
+one cycle. A two-cycle read would have to block a read of a bank in the
+cycle after a read of the same bank, which the arbiter and March C- both
+issue, and would bring the tag latency at the fast grade's pads to about
+21.36 cycles (DD-2). ``make bank-stages`` measures the leads, the lags and
+the three stages of each bank on the parasitics of a sign-off run.
+
+.. list-table:: Bank stages at the fast grade, on the parasitics of sign-off's ``chakwal8d_fast`` run (lead and lag against the bank's input registers)
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - bank clock lead
+     - 0.70 to 1.17 ns
+     - 0.21 to 0.48 ns
+   * - read capture lag
+     - 0.80 to 1.12 ns
+     - 0.29 to 0.42 ns
+   * - input setup
+     - +1.211 ns (bank 6) to +3.823 ns
+     -
+   * - read setup
+     - +0.219 ns (bank 2) to +0.666 ns
+     -
+   * - capture-to-mux setup
+     - +0.615 ns (bank 5) to +2.331 ns
+     -
+   * - capture hold
+     -
+     - +1.547 ns (bank 4) to +1.850 ns
+   * - input hold
+     -
+     - +0.131 ns (bank 3) to +0.255 ns
+
+Divided clock
+~~~~~~~~~~~~~
+
+The paths from the second ready stage (``ready_q``, on ``core_clk_div2``)
+through the grant to the read address, the read word and the slot states
+into ``core_clk`` are the longest in the derivative, because its die is
+556 um wider than the parent's. The divider register drove the clock mux
+and its data loads (the next-slot flag in the arbiter and the scan path),
+209 fF in all, which gave the divided clock's edge 1.32 ns of slew and
+1.23 ns of delay at the divider, all of it late on these paths. The divider now
+drives the clock mux alone, and its data loads take a buffer
+(``DIVIDER_CLOCK_ONLY``). Sign-off's worst setup at the fast grade went from
+-0.217 ns (``ready_q[2]`` to the arbiter's ``read_data[10]``) to +0.219 ns.
+Clocking ``ready_q`` from the root of the divided clock was tried as well
+and measured 0.07 to 0.17 ns earlier before the divider change and 0.14 ns
+later after it, so it was taken out.
+
+Other settings
+~~~~~~~~~~~~~~
+
+Other settings follow the parent: ring and mesh, Metal5 straps over every
+bank (the grid script straps every SRAM master that the design holds), the
+clock trunk rule, 16 scan chains of 107 to 393 flops, March C- BIST over
+eight banks, 18 spare clusters of the parent's 23-cell kit (414 cells,
+about 2% of the 20,426 logic cells) shared out by region, decap fill, one
+hold ECO and a GDS with seal ring and fill. As in Chakwal-FSD-6, the north
+and south fields count as spare regions of their own, and only a band
+beside the ``core_clk`` pad is kept clear for the trunk.
 
 References
 ----------
