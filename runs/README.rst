@@ -471,3 +471,31 @@ pushed; the last one's sources landed as ``f4469a3`` to ``f3861d2``
      - 2
      -
      -
+   * - ``derivative_deep``, candidates
+     - ``2804ca6`` and earlier settings, working tree
+     - global route of Chakwal-FSD-8D: five floorplans (A to E) and six refinements of D; A 3,813 tracks of overflow in the seam between the columns, D6 none (worst strip 78.7%, channel 60.1%)
+     - -1.88 to +0.28 (global route, fast grade)
+     -
+     -
+     - 0 (D6)
+     -
+     -
+   * - ``derivative_deep``, first route
+     - ``2804ca6``, working tree
+     - GDS; sign-off ``--only slack,electrical``: fanout 10 on the tree net of the bank taps, setup -0.217 ns from ``ready_q``
+     - -0.217 (fast grade)
+     -
+     - +0.071 (bank 3 address, fast)
+     - 0
+     - 0
+     -
+   * - ``derivative_deep``, taken layout
+     - ``f258a39``, working tree
+     - GDS (DEF ``24dbe0c90429``); sign-off ``--only slack,electrical`` pass; full ``--record`` run ended by the out-of-memory killer after 19 passed checks
+     - +0.219 (fast grade)
+     - 0
+     - +0.128 (fast)
+     - 0
+     - 0
+     -
+

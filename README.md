@@ -19,24 +19,67 @@ Function, throughput, tag latency, registers, pinout, pad order and both
 grades are the parent's; it holds 24 frames instead of 40, and its `BUFFERS`
 register reads 6.
 
-| Chakwal-FSD, 2,208 x 3,320 um | Chakwal-FSD-6, 1,776 x 3,320 um |
-|---|---|
-| ![routed layout of Chakwal-FSD](doc/layout.png) | ![routed layout of Chakwal-FSD-6](doc/layout6.png) |
+Chakwal-FSD-8D is a pin-compatible derivative for stations whose recorder
+can pause for longer: eight buffers, each one 1024x64 bank of eight frames,
+64 frames in all, 16 per stream with the reset stream map (about 164 us of
+full-rate input), on a die 25.2% larger with its banks in two columns. It is
+built from the same sources with `CHAKWAL_BUFFERS=8` and the bank-depth
+define `CHAKWAL_DEEP_BANKS` (specification, Deep-buffer derivative).
+Function, throughput, the tag latency limit, pinout, pad order and both
+grades are the parent's; `BUFFERS` reads `18` (frames per buffer
+4 << `BUFFERS[5:4]`), and BIST takes 10,247 core cycles instead of 5,127.
 
-This is release 2.1, commit `007f5ce`. It adds Chakwal-FSD-6 and signs off
-both products at that commit, each on one GDS at both grades. Chakwal-FSD's
-layout is release 2.0's: at `007f5ce` its `make final` gives release 2.0's
-DEF `2be99dd38667`. The commits after `007f5ce` fix the hand-off timing
-views and change documents and records, and change no layout or sign-off
-input. The parent's die is 2,208 x 3,320 um and the derivative's
-1,776 x 3,320 um, both with seal ring and fill, 60 signal pads and ten
-supply pairs. Earlier releases rebuild from their own commits with
-`make final` in a clean clone, to the DEF of their release runs: release 2.0
-at `4ed25d0` (DEF `2be99dd38667`), release 1.2's base at `b42af13`
-(`6bb01def23f6`) and its metal-only ECO at `d7377ea` (`1a9db702b15e`),
-release 1.1 at `a36b68f` and release 1.0 at `db77c81`.
+| Chakwal-FSD, 2,208 x 3,320 um | Chakwal-FSD-6, 1,776 x 3,320 um | Chakwal-FSD-8D, 2,764 x 3,320 um |
+|---|---|---|
+| ![routed layout of Chakwal-FSD](doc/layout.png) | ![routed layout of Chakwal-FSD-6](doc/layout6.png) | ![routed layout of Chakwal-FSD-8D](doc/layout8d.png) |
+
+Release 2.2 is to be commit `1a5fda4`, which holds the derivative's rows of
+`runs/signoff.csv`. Its release run for Chakwal-FSD-8D, in a clean clone
+beside the locked files, was still running when these notes were written,
+so the derivative is **not yet signed off** (`runs/release_2_2.rst`); the
+released two products are to be signed off again at the same commit in a
+second run, which has not been made (see Release 2.2, open). At `1a5fda4`
+the released products' RTL
+synthesizes to release 2.1's netlists byte for byte and `make final` gives
+their release DEFs, Chakwal-FSD `2be99dd38667` (release 2.0) and
+Chakwal-FSD-6 `7fd3b10b09cb` (release 2.1), so their layouts and the figures
+below are those of release 2.1's run. The derivative's layout has the DEF
+`24dbe0c90429`. All three dies carry seal ring and fill, 60 signal pads and
+ten supply pairs. Earlier releases rebuild from their own commits with
+`make final` in a clean clone, to the DEF of their release runs: release 2.1
+at `007f5ce` (`7fd3b10b09cb` and `2be99dd38667`), release 2.0 at `4ed25d0`
+(DEF `2be99dd38667`), release 1.2's base at `b42af13` (`6bb01def23f6`) and
+its metal-only ECO at `d7377ea` (`1a9db702b15e`), release 1.1 at `a36b68f`
+and release 1.0 at `db77c81`.
 
 ## Targets and results
+
+### Chakwal-FSD-8D, release 2.2
+
+The figures below come from sign-off runs of the one layout (DEF
+`24dbe0c90429`), built in the working tree and rebuilt to the same DEF in a
+clean clone of `e5af3b3`: `signoff run --only slack,electrical` on the
+working tree's layout, and `--record` runs of the checks that give the main
+figures on the clean clone's (`runs/derivative_deep.rst`).
+Slack is at the slow corner, hold at every corner, both in both modes.
+
+| target | specification | fast grade | 115 MHz |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS `--release` in `chakwal8d_fast` and `chakwal8d`, own checks passing, one GDS | not yet: the release run at `1a5fda4` had not finished; `--only` runs of slack, electrical and the record's checks pass | not yet, as at the fast grade |
+| `core_clk` register setup, slow; each bank's three stages | at least +0.10 ns at 143.75 MHz | +0.219 ns (bank 2 read data); inputs at least +1.211, reads +0.219, capture to mux +0.615 ns (`make bank-stages`) | +1.958 ns |
+| functional worst setup, ports included | at least +0.10 ns at 143.75 MHz | +0.219 ns; `out_ready` +1.008 ns, outputs +4.876 ns | +1.958 ns |
+| hold, both modes, every corner | at least +0.10 ns | +0.128 ns; bank inputs +0.131 ns, capture registers +1.547 ns | +0.128 ns |
+| die area | at most 9,300,000 um2, planned about 2,654 x 3,320 um | 2,764 x 3,320 um, 9,176,480 um2 | the same GDS |
+| global route | no overflow before detailed routing; worst strip and channel reported | no overflow; worst strip 78.7% (west), worst channel 60.1% of usable tracks | the same layout |
+| tag latency at the pads | at most 22 core cycles | 20.46 cycles (18.85 in the bench), own check on the `--record` run | 19.58 cycles (18.30) |
+| throughput | 800 Mbps | 800.0 Mbps (18.85 cycles in the bench) | 800.0 Mbps (18.30 cycles) |
+| core power at the workload | at most 22.3 mW fast and 19.5 mW at 115 MHz | **22.81 mW, missed** (66.91 mW with pads; `signoff/pending`) | **19.53 mW, missed** (57.96 mW) |
+| IR drop, current density | at most 1.6% per rail, at most 48% pads included | not yet measured (release run) | not yet measured |
+| spares | about 2% of logic cells, clustered by region | 414 (2.0%) in 18 clusters: west 6, channel 5, south 4, north 1, east 1, control 1 | |
+| mutants, coverage | no worse than the parent's (29/30, 19/20; 99.8% / 98.5%) | coverage 99.8% / 98.5% (a sign-off coverage run at eight deep buffers); mutants not yet measured (release run) | |
+| logic cells | reported against the 20,000 planned | 20,426 (5,799 registers) | |
+| memory BIST | March C- on every bank | 10,247 cycles; a stuck bit at word `2A5` of bank 5 is named (RTL) | |
+| equivalence | placed netlist equal to the RTL | proved (CI job) | |
 
 ### Chakwal-FSD-6, release 2.1
 
@@ -133,6 +176,94 @@ and 90 registers of the BIST compare's byte lanes. Sign-off's `synth_cells`
 netlist but the ten SRAMs and the twenty supply pads. The routed layout holds
 29,346 placed cells, the 391 spares among them, and the hold ECO added 347
 delay cells, none on the `out_ready` pads.
+
+## Release 2.2
+
+Closed in release 2.2 (specification, Deep-buffer derivative; review rows
+DD-1 to DD-5; `runs/derivative_deep.rst`, `runs/bench_counts.rst`):
+
+- Chakwal-FSD-8D as a third product (`PRODUCT=chakwal8d`): design files,
+  flow settings (`flow/chakwal8d.mk`), build folder, configurations
+  `chakwal8d_fast` and `chakwal8d` with the locked limits, hand-off and
+  views. CI builds and checks all three products.
+- The bank depth is a build-time define (`CHAKWAL_DEEP_BANKS`), and every
+  item that assumed four frames follows from the package: `buffer_of`, the
+  free-slot search, the bank addresses, the BIST address and last word, and
+  the slot range guards, which now also hold at a power-of-two slot count.
+  Eight buffers of four frames are therefore supported as well. `BUFFERS`
+  gives the frames per buffer in [5:4], zero in the four-frame products.
+  The released products synthesize to release 2.1's netlists byte for byte,
+  and the equivalence checker proves the head's RTL equal to them.
+- The bench, model and BIST fault check take every frames-per-buffer
+  figure from the package or `BUFFERS`. `make bench-counts` runs the bench
+  at counts 6 to 10 of four frames and at eight deep buffers, each at both
+  core periods: 144 of 144 runs pass, and at ten and six buffers every run
+  keeps release 2.1's case and figures. BIST runs March C- over 1,024 words
+  of a deep bank (10,247 cycles), and the faulty-bank check names a stuck
+  bit at word `2A5` of bank 5.
+- Two bank columns of mirrored pairs with their channels in line, an 80 um
+  routing channel kept free of cells between them, 180 um channels and a
+  lower cell density at their mouths, chosen from eleven global-route runs
+  of five floorplan candidates on overflow, strip and channel demand,
+  placed timing and pictures. Global route ends with no overflow, the worst
+  strip at 78.7% and the worst channel at 60.1% of their usable tracks.
+- Bank timing (DD-1): each bank's clock branches off at the end of the
+  `core_clk` trunk, one branch buffer per column, and its read capture
+  registers are clocked late through four or five delay cells. At sign-off
+  of the fast grade every bank keeps at least +1.211 ns of input setup,
+  +0.219 ns of read setup and +0.615 ns of capture-to-mux setup at slow,
+  and +1.547 ns of capture hold at fast (`make bank-stages`). The read
+  stays one cycle.
+- The divider drives the clock mux alone, which took the worst setup at
+  the fast grade from -0.217 ns to +0.219 ns, and the hold ECO holds the
+  bank inputs to a margin of their own.
+- `make final` of Chakwal-FSD and Chakwal-FSD-6 at the head gives their
+  release DEFs, `2be99dd38667` and `7fd3b10b09cb`.
+
+Open, weak or not run in release 2.2:
+
+- The derivative is not yet signed off: its release run at `1a5fda4`
+  (`make signoff PRODUCT=chakwal8d SIGNOFF_FLAGS=--release` in a clean
+  clone) had not finished when these notes were written, so its IR drop,
+  current density, mutants, DRC, LVS and own checks at both grades are not
+  yet measured on this layout. Its first full sign-off had passed 19 checks
+  at both grades when the out-of-memory killer ended it.
+- Core power at the workload misses its target at both grades: 22.81 mW
+  against 22.3 mW at the fast grade and 19.53 mW against 19.5 mW at
+  115 MHz (`signoff/pending`, `core-power`). The clock tree of the wider die
+  takes 0.69 mW more than the parent's, the bank clock branches 0.11 mW,
+  and the capture lag cells ahead of the clock gates, which switch every
+  cycle, 0.12 mW. No attempt to lower it has been signed off yet.
+- The released products were not signed off again at `e5af3b3`. Their
+  RTL synthesizes to release 2.1's netlists byte for byte and their
+  `make final` gives the release DEFs, but their configurations changed
+  (the bank's `[[macro]]` entry moved out of the common file) and their
+  bench logs gained a line, so their second release run at the same commit
+  is still to be made.
+- The kit's extra DRC rules and the strict antenna deck were started on the
+  derivative's layout beside its first full sign-off and stopped when the
+  machine ran out of memory (`runs/derivative_deep.rst`); they were not run
+  again.
+- The bench at eight deep buffers simulates about 12% longer than the
+  parent's (8,246 against 7,369 us) because four runs fill eight slots, and
+  sign-off's bench took 53 to 76 s for it on a loaded machine, against the
+  40 s in the design files. It was not measured on an idle machine.
+- Sign-off's RTL-to-netlist check leaves 119 of 19,622 compare points of the
+  derivative (the correlator's vote registers) to random cycles, as in the
+  released products. The own equivalence job proves the placed netlist
+  equal to the RTL.
+- The hold ECO's extraction reads the bank clocks' long branch wires about
+  0.07 ns faster at the fast corner than sign-off's, which the bank inputs'
+  own margin (`ECO_BANK_HOLD_MARGIN`, 0.2 ns) covers rather than removes.
+- The derivative's die is 9.18 mm2 against about 8.81 mm2 planned: the
+  80 um central routing channel and strips sized by the measured demand
+  take the core to 2,044 um against 1,944 um at 52%. The east strip is
+  used at 12% at most, the west at 79%.
+- The correlator's lower-density area stays at the parent's rule, which on
+  this floorplan covers the correlator as placed (west strip at mid-height).
+- Everything listed open for releases 2.1 and 2.0 below still holds, except
+  that eight buffers of four frames are now supported and verified in the
+  bench, and the derivative's correlator area now lies over the correlator.
 
 ## Release 2.1
 
@@ -387,19 +518,21 @@ Closed in release 1.1, against release 1.0:
 ## Documents
 
 - `doc/specification.rst`: the design, its clocking, resets, test structure,
-  floorplan, the derived budgets, the speed grades and the six-buffer
-  derivative.
+  floorplan, the derived budgets, the speed grades and the six-buffer and
+  deep-buffer derivatives.
 - `doc/interface.rst`: every port and register, frame and tag formats, the
   SPI protocol, and the outcome wherever requests meet.
 - `doc/integration.rst`: hand-off views, pads and bond pads, supplies,
   clocks and port budgets at both grades, scan chains, the test and BIST
   procedures, the spares and the bring-up order, and what differs in
-  Chakwal-FSD-6 (die, north and south pads, storage per stream, figures).
+  Chakwal-FSD-6 and Chakwal-FSD-8D (die, north and south pads, frames per
+  buffer, storage per stream, BIST length, figures).
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each.
 - `runs/`: the table of runs and a record of each run that decided
   something. `make handoff-excerpts` writes a release run's excerpts into
-  `runs/handoff/` (the derivative's into `runs/handoff6/`).
+  `runs/handoff/` (the derivatives' into `runs/handoff6/` and
+  `runs/handoff8d/`).
 
 ## Building
 
@@ -411,17 +544,21 @@ and the step that each runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, for Chakwal-FSD and then Chakwal-FSD-6: the bench at both grades (with coverage and mutants at 115 MHz for the parent), the flow through placement, the floorplan check, the early sign-off run at both grades, equivalence of the placed netlist with the RTL |
+| `make ci` | the test command, for Chakwal-FSD, Chakwal-FSD-6 and Chakwal-FSD-8D in turn: the bench at both grades (with coverage and mutants at 115 MHz for the parent), the flow through placement, the floorplan check, the early sign-off run at both grades, equivalence of the placed netlist with the RTL |
 | `PRODUCT=chakwal6` | on any command below: the six-buffer derivative, with its own flow settings (`flow/chakwal6.mk`), build folder (`build/flow6`), hand-off (`build/chakwal6`), configurations (`chakwal6_fast`, `chakwal6`) and views (`build/views6`); without it, the ten-buffer chip |
+| `PRODUCT=chakwal8d` | the same for the deep-buffer derivative (`flow/chakwal8d.mk`, `build/flow8d`, `build/chakwal8d`, `chakwal8d_fast`, `chakwal8d`, `build/views8d`) |
 | `make synth`, `floorplan`, `place` | the flow stages, at the fast grade's constraints; each reruns only when its inputs' content changes |
 | `make cts`, `route`, `eco`, `final` | clock trees, routing, the hold ECO, and the sealed and filled GDS with the sign-off database |
 | `make signoff` | the chip from a clean checkout to GDS, then `signoff` in both configurations side by side, each followed by its own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-products` | `make signoff` for Chakwal-FSD and then for Chakwal-FSD-6; `SIGNOFF_FLAGS` is passed on |
+| `make signoff-products` | `make signoff` for Chakwal-FSD-8D, Chakwal-FSD and Chakwal-FSD-6 in turn; `SIGNOFF_FLAGS` is passed on |
 | `make signoff-chakwal_fast`, `make signoff-chakwal`, `make signoff-chakwal6_fast PRODUCT=chakwal6` and so on | one grade's sign-off and own checks |
 | `make own-checks SIGNOFF_NAME=...` | the project's own checks of one grade's sign-off output |
 | `make views` | the hand-off views in `build/views` (`build/views6` for the derivative): GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make deck-layout`, then `make extra-rules` and `make strict-antenna` | the kit's extra DRC rules and the strict antenna deck on a copy of the hand-off layout; run them after sign-off, since beside it they ran out of memory |
 | `make hold-cells`, `make hold-correlation`, `make decap-figures` | the records' tables: hold cells by endpoint class, the flow's hold slack against sign-off's, and the decap cells' capacitance and leakage |
 | `make handoff-excerpts SIGNOFF_NAME=...` | short excerpts of one grade's sign-off and own-check reports |
+| `make bench-counts` | the bench at counts 6 to 10 of four-frame buffers and at eight deep buffers, each at both core periods |
+| `make bank-stages SIGNOFF_NAME=...` | each bank's clock lead, capture lag and the setup and hold of its three stages, on the parasitics of a sign-off run |
+| `make strip-demand` | the tracks that cross each strip beside the banks, and with two columns each channel, at global route |
 
 The build folder is `build/`. CI runs `.ci/run`, which calls `make ci`.
