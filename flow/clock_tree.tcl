@@ -379,20 +379,47 @@ if {[env_var_exists_and_non_empty BANK_CAPTURE_LAG]} {
       utl::error FLW 937 "clock tree: $bank_path has [llength $gate_pin] capture gates and [llength $capture_registers] capture registers, 1 and 64 expected"
     }
     set gate_term [sta::sta_to_db_pin $gate_pin]
+    # BANK_CAPTURE_LAG_AFTER_GATE: the delay cells sit on the gate's output, where they switch only in the
+    # cycles that capture a read, instead of ahead of its clock pin, where they switch every cycle
+    if {[env_var_exists_and_non_empty BANK_CAPTURE_LAG_AFTER_GATE] && $::env(BANK_CAPTURE_LAG_AFTER_GATE)} {
+      set gate_output [get_pins -of_objects [get_cells -of_objects $gate_pin] -filter "direction == output"]
+      set gate_term [sta::sta_to_db_pin $gate_output]
+    }
     set cells 0
     set least [expr {min([from_pins $output_pins slow], [from_pins $capture_registers slow], [corner_slack $capture_inputs fast min])}]
     while {[from_pins $output_pins slow] < $::env(BANK_READ_SETUP_TARGET) && $cells < 8} {
       set tree_net [$gate_term getNet]
-      insert_buffer -buffer_cell $lag_cell -load_pins $gate_pin -buffer_name bank_capture_delay_$lag_index \
-        -net_name bank_capture_clock_$lag_index
+      if {[$gate_term isOutputSignal]} {
+        # after the gate the cell drives every load of the gated net, and the gate drives the cell
+        insert_buffer -net [$tree_net getName] -buffer_cell $lag_cell -buffer_name bank_capture_delay_$lag_index \
+          -net_name bank_capture_clock_$lag_index
+      } else {
+        insert_buffer -buffer_cell $lag_cell -load_pins $gate_pin -buffer_name bank_capture_delay_$lag_index \
+          -net_name bank_capture_clock_$lag_index
+      }
       estimate_parasitics -placement
       set now [expr {min([from_pins $output_pins slow], [from_pins $capture_registers slow], [corner_slack $capture_inputs fast min])}]
       if {$now <= $least} {
         # the last cell cost another stage more than the read gained, so it is taken out again
-        set delay_net [$gate_term getNet]
-        set delay_inst [[net_driver $delay_net] getInst]
-        $gate_term disconnect
-        $gate_term connect $tree_net
+        if {[$gate_term isOutputSignal]} {
+          foreach term [$tree_net getITerms] {
+            if {[$term isInputSignal]} {
+              set delay_inst [$term getInst]
+            }
+          }
+          set delay_net [[$delay_inst findITerm X] getNet]
+          foreach term [$delay_net getITerms] {
+            if {[$term isInputSignal]} {
+              $term disconnect
+              $term connect $tree_net
+            }
+          }
+        } else {
+          set delay_net [$gate_term getNet]
+          set delay_inst [[net_driver $delay_net] getInst]
+          $gate_term disconnect
+          $gate_term connect $tree_net
+        }
         odb::dbInst_destroy $delay_inst
         odb::dbNet_destroy $delay_net
         estimate_parasitics -placement

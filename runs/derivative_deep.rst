@@ -298,9 +298,17 @@ parent's release 2.1 run at the fast grade (``scripts/power_by_class.py`` on eac
 The tree of the 25% wider die has 359 more buffers and takes 0.69 mW
 more. The capture lag cells sit ahead of the capture clock gates, so they
 switch every cycle, where cells after the gates would switch only in the
-cycles that capture a read. The miss stands in ``signoff/pending``. A run
-with the lag cells after the gates (``BANK_CAPTURE_LAG_AFTER_GATE``, build
-folder of its own) was started for the next attempt.
+cycles that capture a read. The miss stands in ``signoff/pending``.
+
+One attempt was made. With the lag cells after the gates
+(``BANK_CAPTURE_LAG_AFTER_GATE=1``, a build folder of its own, not taken),
+the hook placed four or five cells a bank as before, the cells' power fell
+from 0.124 to 0.002 mW and the core power at the fast grade from 22.81 to
+22.72 mW (``signoff run --only bench,power``). Sign-off's setup then missed
+by 0.025 ns on bank 0's capture-to-mux stage
+(``read_data[31]`` to the arbiter's ``entry_data[31]``), which the hook had
+estimated at +0.30 ns on placement, so the setting stays unset. The clock
+tree of the wider die, the larger share, was not changed.
 
 Released products
 -----------------

@@ -233,7 +233,9 @@ Open, weak or not run in release 2.2:
   115 MHz (`signoff/pending`, `core-power`). The clock tree of the wider die
   takes 0.69 mW more than the parent's, the bank clock branches 0.11 mW,
   and the capture lag cells ahead of the clock gates, which switch every
-  cycle, 0.12 mW. No attempt to lower it has been signed off yet.
+  cycle, 0.12 mW. One attempt, the lag cells after the gates, gave
+  22.72 mW and missed setup by 0.025 ns on bank 0's capture-to-mux stage,
+  so it was not taken (`runs/derivative_deep.rst`, Core power).
 - The released products were not signed off again at `e5af3b3`. Their
   RTL synthesizes to release 2.1's netlists byte for byte and their
   `make final` gives the release DEFs, but their configurations changed
