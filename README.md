@@ -39,8 +39,8 @@ beside the locked files, was still running when these notes were written,
 so the derivative is **not yet signed off** (`runs/release_2_2.rst`); the
 released two products are to be signed off again at the same commit in a
 second run, which has not been made (see Release 2.2, open). At `1a5fda4`
-the released products' RTL
-synthesizes to release 2.1's netlists byte for byte and `make final` gives
+the released products' RTL synthesizes to release 2.1's netlists byte for
+byte and `make final` gives
 their release DEFs, Chakwal-FSD `2be99dd38667` (release 2.0) and
 Chakwal-FSD-6 `7fd3b10b09cb` (release 2.1), so their layouts and the figures
 below are those of release 2.1's run. The derivative's layout has the DEF
