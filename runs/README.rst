@@ -498,4 +498,13 @@ pushed; the last one's sources landed as ``f4469a3`` to ``f3861d2``
      - 0
      - 0
      -
+   * - ``release_2_2``
+     - ``1a5fda4``, clean clone
+     - ``make signoff PRODUCT=chakwal8d SIGNOFF_FLAGS=--release`` (DEF ``24dbe0c90429``): ``SIGNOFF PASS`` in ``chakwal8d_fast`` and ``chakwal8d``, 30 checks each with the lock and the record; own checks pass but the current density's pad part (2 of 10 pads not judged)
+     - +0.219 at 143.75 MHz, +1.958 at 115 MHz
+     - 0
+     - +0.128 (func, fast)
+     - 0
+     - 0
+     - 621,652
 

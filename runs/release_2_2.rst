@@ -1,7 +1,7 @@
 Release 2.2
 ===========
 
-Release 2.2 is to be commit ``1a5fda4``. It adds Chakwal-FSD-8D, the deep-buffer
+Release 2.2 is commit ``1a5fda4``. It adds Chakwal-FSD-8D, the deep-buffer
 derivative, as one layout signed off at both grades. The derivative's plan,
 candidates, bank timing and the attempts that failed are in
 ``runs/derivative_deep.rst``, the bench at every count and depth in
@@ -25,9 +25,89 @@ in that clone (10 checks passed in each) and committed as ``1a5fda4``.
 
 The release run ``release_2_2``, ``make signoff PRODUCT=chakwal8d
 SIGNOFF_FLAGS=--release`` in a clean clone of ``1a5fda4`` beside the locked
-files with ``build/`` empty, started at 19:12 and had rebuilt the layout to
-DEF ``24dbe0c90429`` again; its sign-off runs were still going when this
-record was written.
+files with ``build/`` empty, rebuilt the layout to DEF ``24dbe0c90429`` again
+and gave **SIGNOFF PASS** under the release bars in both configurations, 30
+checks each, the lock (2 of 2) and the record (19 of 19) among them. It took
+94 minutes, the routing check (4,373 s) and the DRC decks (4,557 s) the
+longest.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2474 s
+   PASS  ir           2 of 2 items passed, 2750 s
+   PASS  lvs          23 of 23 items passed, 3524 s
+   PASS  routing      6 of 6 items passed, 4373 s
+   PASS  drc          3 of 3 items passed, 4557 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chakwal8d_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS chakwal8d: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks passed at both grades but one, the current-density check,
+whose segment and via part passed and whose pad part could not judge two
+of the ten supply pads:
+
+.. code-block:: text
+
+   current density: PASS on 2203693 segments and vias, worst 27.9% of the LEF limit on Metal1 of VDD, limit 48%
+   missing: the sign-off data has no current on the via of the connection of u_pad_vdd_north_0
+   missing: the sign-off data has no current on the via of the connection of u_pad_vdd_south_0
+   pad connections: CANNOT RUN on 2 of 10 pads, worst 2.1% of the LEF limit on Metal4 at u_pad_vdd_west_1, limit 60%
+   latency: PASS, 20.455 core cycles from the header's last symbol to the tag word at the pads, 1.545 to spare
+   bist fault: PASS, 8 banks of 1024 words, BIST names bank 5 alone
+   scan shift: PASS, 16 chains shifted at 25 MHz, 538 output bits as shifted in
+   own checks failed: check-current-density
+
+The north and south VDD pads' straps are drawn on ``TopMetal2`` and join the
+``TopMetal2`` ring on their own layer, so no via carries their current
+(``pad straps: u_pad_vdd_north_0 north VDD on TopMetal2 ... 0 TopVia2
+cuts``). In the parent a ``TopMetal1`` stripe of the core grid meets the
+ring at the same place and its ``TopVia2`` stack is what the check reads.
+The check looks for the via of every connection and fails where it finds
+none, as it must on missing data. Their wire and ring parts read 1.0% of the
+LEF limit. The check was not changed in this release, so the item stays
+failed and open. At 115 MHz the same lines read 20.9% and 1.8%, and the
+tag latency 19.584 cycles.
+
+.. list-table:: Chakwal-FSD-8D at the release run
+   :header-rows: 1
+
+   * - figure
+     - fast grade
+     - 115 MHz
+   * - worst setup, slow corner
+     - +0.219 ns
+     - +1.958 ns
+   * - worst hold, every corner
+     - +0.128 ns
+     - +0.128 ns
+   * - IR drop, worst rail
+     - 0.60%
+     - 0.49%
+   * - current density, segments and vias
+     - 27.9% (Metal1 of VDD)
+     - 20.9%
+   * - pad connections
+     - 2.1% on 8 of 10 pads; 2 not judged
+     - 1.8%; 2 not judged
+   * - tag latency at the pads
+     - 20.455 cycles
+     - 19.584 cycles
+   * - core power at the workload
+     - 22.81 mW (66.91 mW with pads)
+     - 19.53 mW (57.96 mW)
+   * - mutants, all and control
+     - 29 of 30, 18 of 20
+     - the same draw
+
+The control draw has one survivor more than the parent's 19 of 20:
+``new_slot == SLOT_BITS'(slot)`` stuck at 0 for slot 63 (``rtl/frame_buffer.sv``,
+line 400), the last slot of buffer 7, which keeps that slot from ever
+reading occupied. No run of the bench fills buffer 7 past its eighth frame
+while its stream is stopped, so no frame is lost where the bench can see it.
+The bench needs such a case; it was not added in this release. The other
+survivors are the parent's: the SCID gate's clock inversion and
+``bist_write`` inverted.
 
 Figures of the ``--record`` runs on the same layout:
 

@@ -33,12 +33,15 @@ grades are the parent's; `BUFFERS` reads `18` (frames per buffer
 |---|---|---|
 | ![routed layout of Chakwal-FSD](doc/layout.png) | ![routed layout of Chakwal-FSD-6](doc/layout6.png) | ![routed layout of Chakwal-FSD-8D](doc/layout8d.png) |
 
-Release 2.2 is to be commit `1a5fda4`, which holds the derivative's rows of
-`runs/signoff.csv`. Its release run for Chakwal-FSD-8D, in a clean clone
-beside the locked files, was still running when these notes were written,
-so the derivative is **not yet signed off** (`runs/release_2_2.rst`); the
-released two products are to be signed off again at the same commit in a
-second run, which has not been made (see Release 2.2, open). At `1a5fda4`
+Release 2.2 is commit `1a5fda4`. Its release run for Chakwal-FSD-8D, in a
+clean clone beside the locked files, gave **SIGNOFF PASS** under the release
+bars in `chakwal8d_fast` and `chakwal8d`, 30 checks each with the lock and
+the record (`runs/release_2_2.rst`). One own check failed at both grades:
+the current-density check's pad part could not judge two of the ten supply
+pads, so the derivative is not fully signed off; its core power also misses
+its target (see Release 2.2, open). The released two products are to be
+signed off again at the same commit in a second run, which has not been
+made. At `1a5fda4`
 the released products' RTL synthesizes to release 2.1's netlists byte for
 byte and `make final` gives
 their release DEFs, Chakwal-FSD `2be99dd38667` (release 2.0) and
@@ -56,29 +59,28 @@ and release 1.0 at `db77c81`.
 
 ### Chakwal-FSD-8D, release 2.2
 
-The figures below come from sign-off runs of the one layout (DEF
-`24dbe0c90429`), built in the working tree and rebuilt to the same DEF in a
-clean clone of `e5af3b3`: `signoff run --only slack,electrical` on the
-working tree's layout, and `--record` runs of the checks that give the main
-figures on the clean clone's (`runs/derivative_deep.rst`).
+The figures below come from the release run `release_2_2` on the one
+layout (DEF `24dbe0c90429`), each grade followed by the own checks
+(`runs/release_2_2.rst`), and the bank stages from `make bank-stages` on
+the same layout's sign-off parasitics (`runs/derivative_deep.rst`).
 Slack is at the slow corner, hold at every corner, both in both modes.
 
 | target | specification | fast grade | 115 MHz |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `--release` in `chakwal8d_fast` and `chakwal8d`, own checks passing, one GDS | not yet: the release run at `1a5fda4` had not finished; `--only` runs of slack, electrical and the record's checks pass | not yet, as at the fast grade |
+| sign-off | SIGNOFF PASS `--release` in `chakwal8d_fast` and `chakwal8d`, own checks passing, one GDS | SIGNOFF PASS (30 checks); own checks pass but the current density's pad part, CANNOT RUN on 2 of 10 pads | SIGNOFF PASS (30 checks); the same own-check miss |
 | `core_clk` register setup, slow; each bank's three stages | at least +0.10 ns at 143.75 MHz | +0.219 ns (bank 2 read data); inputs at least +1.211, reads +0.219, capture to mux +0.615 ns (`make bank-stages`) | +1.958 ns |
 | functional worst setup, ports included | at least +0.10 ns at 143.75 MHz | +0.219 ns; `out_ready` +1.008 ns, outputs +4.876 ns | +1.958 ns |
 | hold, both modes, every corner | at least +0.10 ns | +0.128 ns; bank inputs +0.131 ns, capture registers +1.547 ns | +0.128 ns |
 | die area | at most 9,300,000 um2, planned about 2,654 x 3,320 um | 2,764 x 3,320 um, 9,176,480 um2 | the same GDS |
 | global route | no overflow before detailed routing; worst strip and channel reported | no overflow; worst strip 78.7% (west), worst channel 60.1% of usable tracks | the same layout |
-| tag latency at the pads | at most 22 core cycles | 20.46 cycles (18.85 in the bench), own check on the `--record` run | 19.58 cycles (18.30) |
+| tag latency at the pads | at most 22 core cycles | 20.46 cycles (18.85 in the bench) | 19.58 cycles (18.30) |
 | throughput | 800 Mbps | 800.0 Mbps (18.85 cycles in the bench) | 800.0 Mbps (18.30 cycles) |
 | core power at the workload | at most 22.3 mW fast and 19.5 mW at 115 MHz | **22.81 mW, missed** (66.91 mW with pads; `signoff/pending`) | **19.53 mW, missed** (57.96 mW) |
-| IR drop, current density | at most 1.6% per rail, at most 48% pads included | not yet measured (release run) | not yet measured |
+| IR drop, current density | at most 1.6% per rail, at most 48% pads included | 0.60%; 27.9% (Metal1 of VDD), pads 2.1% on 8 of 10, 2 not judged | 0.49%; 20.9%, pads 1.8% on 8 of 10 |
 | spares | about 2% of logic cells, clustered by region | 414 (2.0%) in 18 clusters: west 6, channel 5, south 4, north 1, east 1, control 1 | |
-| mutants, coverage | no worse than the parent's (29/30, 19/20; 99.8% / 98.5%) | coverage 99.8% / 98.5% (a sign-off coverage run at eight deep buffers); mutants not yet measured (release run) | |
+| mutants, coverage | no worse than the parent's (29/30, 19/20; 99.8% / 98.5%) | 29/30, **18/20** (one survivor more, explained under Release 2.2, open); coverage 99.8% / 98.5% | |
 | logic cells | reported against the 20,000 planned | 20,426 (5,799 registers) | |
-| memory BIST | March C- on every bank | 10,247 cycles; a stuck bit at word `2A5` of bank 5 is named (RTL) | |
+| memory BIST | March C- on every bank | 10,247 cycles; passes on the RTL, the synthesized and the final netlist, and a stuck bit at word `2A5` of bank 5 is named in each | |
 | equivalence | placed netlist equal to the RTL | proved (CI job) | |
 
 ### Chakwal-FSD-6, release 2.1
@@ -222,12 +224,15 @@ DD-1 to DD-5; `runs/derivative_deep.rst`, `runs/bench_counts.rst`):
 
 Open, weak or not run in release 2.2:
 
-- The derivative is not yet signed off: its release run at `1a5fda4`
-  (`make signoff PRODUCT=chakwal8d SIGNOFF_FLAGS=--release` in a clean
-  clone) had not finished when these notes were written, so its IR drop,
-  current density, mutants, DRC, LVS and own checks at both grades are not
-  yet measured on this layout. Its first full sign-off had passed 19 checks
-  at both grades when the out-of-memory killer ended it.
+- The own current-density check fails at both grades: its segment and via
+  part passes (27.9% and 20.9%), but its pad part cannot judge the north and
+  south VDD pads, whose straps join the `TopMetal2` ring on their own layer
+  with no via, where the check looks for one (`runs/release_2_2.rst`). The
+  check was not changed.
+- The control mutants give 18 of 20 against the parent's 19 of 20. The new
+  survivor keeps slot 63, buffer 7's last, from reading occupied
+  (`rtl/frame_buffer.sv`, line 400); no bench run fills buffer 7 past eight
+  frames while its stream is stopped. The bench needs that case.
 - Core power at the workload misses its target at both grades: 22.81 mW
   against 22.3 mW at the fast grade and 19.53 mW against 19.5 mW at
   115 MHz (`signoff/pending`, `core-power`). The clock tree of the wider die
