@@ -123,6 +123,12 @@ and 19.584 at 115 MHz, against 22. Core power (``power_mw`` less
 ``pad_power_mw``) is 22.81 mW at the fast grade and 19.53 mW at 115 MHz,
 over the targets of 22.3 and 19.5 mW, and stands in ``signoff/pending``.
 
+``make check-views PRODUCT=chakwal8d`` ran in the working tree on the same
+layout (DEF ``24dbe0c90429``), not in the release clone: 244 items pass
+(76 at slow, 84 at typical, 84 at fast), none fails. The kit's extra DRC
+rules and the strict antenna deck were not run on this layout
+(``runs/derivative_deep.rst``, Sign-off runs that did not finish).
+
 The released products
 ---------------------
 
