@@ -14,20 +14,6 @@ module rx_capture (
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = 4;
 
-  // pad registers
-  logic [23:0] pad_data;
-  logic pad_valid;
-
-  always_ff @(posedge sym_clk or negedge sym_rst_n) begin
-    if (!sym_rst_n) begin
-      pad_data <= '0;
-      pad_valid <= 1'b0;
-    end else begin
-      pad_data <= sym_data;
-      pad_valid <= sym_valid;
-    end
-  end
-
   // write side
   logic [23:0] storage [DEPTH];
   logic [POINTER_BITS-1:0] write_binary;
@@ -40,8 +26,12 @@ module rx_capture (
   assign write_binary_next = write_binary + 1'b1;
   assign full = write_gray == {~read_gray_sym[POINTER_BITS-1:POINTER_BITS-2], read_gray_sym[POINTER_BITS-3:0]};
 
-  // a word that finds the fifo full is dropped, so the pointers stay consistent
-  assign write_enable = pad_valid & ~full;
+  // The FIFO entries are the pad registers. A word is written into its entry
+  // and counted by the write pointer at the edge that samples it, so it never
+  // waits in front of the FIFO for a later edge that a stopped sym_clk would
+  // not give. A word that finds the fifo full is dropped, so the pointers
+  // stay consistent.
+  assign write_enable = sym_valid & ~full;
 
   always_ff @(posedge sym_clk or negedge sym_rst_n) begin
     if (!sym_rst_n) begin
@@ -70,7 +60,7 @@ module rx_capture (
       if (!sym_rst_n) begin
         storage[entry] <= '0;
       end else begin
-        storage[entry] <= pad_data;
+        storage[entry] <= sym_data;
       end
     end
   end
