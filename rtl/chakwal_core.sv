@@ -26,6 +26,7 @@ module chakwal_core
   wire sym_rst_n;
   wire rx_reset;
   wire tx_reset;
+  wire tx_reset_next;
   wire rx_abort;
 
   chakwal_reset_sync u_core_reset (
@@ -248,7 +249,7 @@ module chakwal_core
   out_port u_out_port (
     .core_clk(core_clk),
     .rst_n(core_rst_n),
-    .tx_reset(tx_reset),
+    .tx_reset_next(tx_reset_next),
     .test_mode(test_mode),
     .read_valid(read_valid),
     .read_data(read_data),
@@ -308,6 +309,7 @@ module chakwal_core
     .spi_read_data(spi_read_data),
     .rx_reset(rx_reset),
     .tx_reset(tx_reset),
+    .tx_reset_next(tx_reset_next),
     .scid(scid),
     .search_threshold(search_threshold),
     .lock_threshold(lock_threshold),

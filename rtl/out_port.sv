@@ -1,7 +1,7 @@
 module out_port (
   input wire core_clk,
   input wire rst_n,
-  input wire tx_reset,
+  input wire tx_reset_next,
   input wire test_mode,
   input wire read_valid,
   input wire [15:0] read_data,
@@ -51,7 +51,22 @@ module out_port (
   logic [3:0] ready_capture;
   logic [3:0] ready_q;
 
-  wire launch = read_valid & ~tx_reset;
+  // tx_reset can change on any core edge, half of them the east registers'
+  // own. They take it from a copy that changes only on the other edges and
+  // holds the value that tx_reset has just before their edge, so a word
+  // launched at the edge at which the reset takes effect is sent whole, as
+  // the sent count assumes.
+  logic tx_reset_east;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_reset_east <= 1'b0;
+    end else if (!slot_next) begin
+      tx_reset_east <= tx_reset_next;
+    end
+  end
+
+  wire launch = read_valid & ~tx_reset_east;
 
   // Test mode blocks the ready pads, so in scan the capture registers take 0
   // and the pads need no hold delay against the tester's core_clk. The

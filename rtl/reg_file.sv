@@ -15,6 +15,7 @@ module reg_file
   output logic [31:0] spi_read_data,
   output logic rx_reset,
   output logic tx_reset,
+  output wire tx_reset_next,
   output logic [7:0] scid,
   output logic [7:0] search_threshold,
   output logic [7:0] lock_threshold,
@@ -247,6 +248,8 @@ module reg_file
   // cannot let the resets drop.
   wire bist_pending_next = bist_accept | (bist_pending & ~bist_busy & ~bist_done);
 
+  assign tx_reset_next = control_tx_next | bist_pending_next | bist_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_rx <= 1'b0;
@@ -261,7 +264,7 @@ module reg_file
       bist_pending <= bist_pending_next;
       bist_start <= bist_accept;
       rx_reset <= control_rx_next | bist_pending_next | bist_busy;
-      tx_reset <= control_tx_next | bist_pending_next | bist_busy;
+      tx_reset <= tx_reset_next;
     end
   end
 

@@ -173,7 +173,9 @@ module stream_arbiter
   // the word for a core_clk_div2 rising edge is chosen and registered at the
   // falling edge before it, so the east registers never sample a value that
   // changes on their own edge; a word landing in staging at that edge is
-  // taken straight from the read mux to keep the tag path at two cycles
+  // taken straight from the read mux to keep the tag path at two cycles.
+  // read_valid also clears on any edge in the transmit reset, when the east
+  // port's own copy of the reset already holds its launch low.
   wire choose = ~slot_next;
   logic [3:0] landing;
   logic [3:0] slot_request;
