@@ -10,8 +10,10 @@ source constraints/clocks.sdc
 # rst_n. scan_en stays free, so that shift and capture are both timed.
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester drives all three clock pads in phase from one clock, so the
+# paths between core_clk, sym_clk and spi_sck are one-cycle paths in capture
+# and take no crossing exception here. Their hold is checked and repaired.
 source constraints/board.sdc
 source constraints/banks.sdc
 source constraints/scan.sdc
 source constraints/reset.sdc
-source constraints/crossings.sdc

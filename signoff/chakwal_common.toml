@@ -132,7 +132,7 @@ scheme = "other"
 from = ["u_core.u_rx_capture.*", "u_core.u_spi.*"]
 to = ["out_data"]
 modes = ["shift"]
-reason = "the sym_clk and spi_sck scan chains end on out_data through the test_mode mux; in test mode the tester drives all three clock pads in phase at 25 MHz and shifts one clock at a time, and the shift mode times these paths"
+reason = "the sym_clk and spi_sck scan chains end on out_data through the test_mode mux; in test mode the tester drives all three clock pads in phase from one 25 MHz clock, so these are one-cycle paths, which the shift mode times for setup and hold"
 
 # BIST with one stuck cell, in the first bank and in a middle one
 [[extra_bench]]
