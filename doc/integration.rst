@@ -806,10 +806,10 @@ Bring-up order
 1. Tie ``test_mode`` and ``scan_en`` low on the board and keep ``spi_cs_n``
    high. Apply the core and I/O supplies with ``rst_n`` low. The design adds
    no supply order to that of the pad library.
-2. Start ``core_clk``, at no more than the grade's frequency, and
-   ``sym_clk``. Keep ``rst_n`` low for at least four periods of each, then
-   release it while ``spi_cs_n`` is high. Both sides leave reset within three
-   cycles of their clocks.
+2. Start ``core_clk`` at the grade's frequency, and start ``sym_clk``. Keep
+   ``rst_n`` low for at least four periods of each, then release it while
+   ``spi_cs_n`` is high. Both sides leave reset within three cycles of their
+   clocks.
 3. Read ``ID`` (``43484B31``) to check the SPI link.
 4. Run BIST as above if the banks are to be tested.
 5. Write ``SCID``, the ``CHANNEL_MAP`` entries to be stored (all are

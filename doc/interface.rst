@@ -214,8 +214,8 @@ Frame synchronization
 For a candidate marker that starts at a given symbol, the correlation for
 pattern p is the sum over its 32 symbols of the level, taken with a plus
 sign where the marker under pattern p (not inverted) has a 0 and a minus
-sign where it has a 1. A positive sum means not inverted, a negative sum
-inverted. The offset of a marker is the index k (0 to 7) of the symbol
+sign where it has a 1. A positive or zero sum means not inverted, a negative
+sum inverted. The offset of a marker is the index k (0 to 7) of the symbol
 within its ``sym_data`` word that carries the first marker bit.
 
 The synchronizer has four states, shown in ``STATUS.sync_state``.
@@ -231,8 +231,7 @@ The synchronizer has four states, shown in ``STATUS.sync_state``.
      - 0
      - every symbol position
      - the earliest position where the larger of the two patterns' magnitudes
-       reaches ``SYNC_THRESHOLD.search`` is taken; on equal magnitudes
-       pattern 0 wins. Go to check.
+       reaches ``SYNC_THRESHOLD.search`` is taken. Go to check.
    * - check
      - 1
      - the position 8,192 symbols after the last marker
@@ -250,6 +249,8 @@ The synchronizer has four states, shown in ``STATUS.sync_state``.
      - found: go to lock. Not found: count a miss; when the misses exceed
        ``SYNC_COUNT.flywheel``, go to search.
 
+On equal magnitudes pattern 0 wins, in every state.
+
 A frame is delivered to the router when its marker position leaves the
 synchronizer in lock or in flywheel. In check, that is the frame whose
 marker completes the count. A frame at a position where no marker was found
@@ -257,7 +258,8 @@ marker completes the count. A frame at a position where no marker was found
 finds is never delivered. After a miss, search considers only markers whose
 last symbol arrives in a later ``sym_data`` word than the last symbol of the
 missed position. Markers are considered only when all their symbols arrived
-after the receive reset ended. Search also restarts after an idle timeout.
+after the receive reset ended or after the last idle timeout. Search also
+restarts after an idle timeout.
 
 ``SYNC_LOSSES`` counts each change from lock or flywheel to search, also
 when a receive reset or an idle timeout causes it.
@@ -438,7 +440,9 @@ Clock domains and resets
      - the SPI shift logic
 
 ``rst_n`` may be asserted at any time and must stay low for at least four
-periods of ``core_clk`` and of ``sym_clk``. It may rise only while
+periods of ``core_clk`` and of ``sym_clk``. While ``sym_clk`` is stopped,
+four ``core_clk`` periods suffice, and the symbol side leaves reset within
+three ``sym_clk`` cycles once its clock runs. It may rise only while
 ``spi_cs_n`` is high. The core and symbol sides leave the chip reset within
 three cycles of their clocks.
 
@@ -446,12 +450,13 @@ Receive reset
   Takes effect in the core cycle in which the write that sets it is
   applied. A frame that is being stored is completed with fill: the words
   not yet written become zero, ``out_err`` is high with its word 511, and
-  ``FRAMES_FILLED`` counts. The frame keeps its 512 words, so the stored
-  part before the cut arrives unchanged and every later word is zero. The
-  synchronizer returns to search. Configuration, the channel map, expected
-  counts and counters are kept. When the reset ends, symbols are accepted
-  again within four ``sym_clk`` cycles, and no symbol presented while it was
-  asserted is used.
+  ``FRAMES_FILLED`` counts. Fill starts at the first group of four port
+  words (eight octets) not written whole. The frame keeps its 512 words, so
+  the stored part before the cut arrives unchanged and every later word is
+  zero. The synchronizer returns to search. Configuration, the channel map,
+  expected counts and counters are kept. When the reset ends, symbols are
+  accepted again within four ``sym_clk`` cycles, and no symbol presented
+  while it was asserted is used.
 
 Transmit reset
   Takes effect in the core cycle in which the write is applied. The frame on
@@ -711,8 +716,14 @@ Where requests meet
      - sent in the order their headers were accepted
    * - counter read while it counts
      - the old or the new value; no event is lost
+   * - ``SCID``, ``SYNC_THRESHOLD``, ``SYNC_COUNT``, ``RX_CONFIG`` or
+       ``IDLE_TIMEOUT`` written in traffic
+     - each header check, threshold or count compare, octet and timeout
+       compare uses the value in effect when it is made, the old or the new
+       one near the write; a check or miss count already past a lowered limit
+       ends its state at the next marker position
    * - BIST request during traffic, or while BIST runs
-     - refused, ``bist_refused`` set
+     - refused, ``bist_refused`` set, ``CONTROL`` keeps its value
    * - ``CONTROL`` write during BIST
      - the bits are stored and take effect when BIST ends
    * - receive reset or idle timeout while a frame is stored
