@@ -220,7 +220,7 @@ module chakwal_core
     .tx_reset(tx_reset),
     .scan_en(scan_en),
     .idle_timeout(idle_timeout),
-    .symbol_word(fifo_valid),
+    .octet_valid(octet_valid),
     .rx_abort(rx_abort),
     .fill_busy(fill_busy),
     .buffer_full(buffer_full),

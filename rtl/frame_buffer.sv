@@ -7,7 +7,7 @@ module frame_buffer
   input wire tx_reset,
   input wire scan_en,
   input wire [15:0] idle_timeout,
-  input wire symbol_word,
+  input wire octet_valid,
   output logic rx_abort,
   output logic fill_busy,
   output logic [NUM_BUFFERS-1:0] buffer_full,
@@ -168,9 +168,11 @@ module frame_buffer
         fill_strobe <= ~fill_strobe;
       end
 
-      // every word read from the symbol fifo restarts the count, since the
-      // router writes the bank only once in eight words
-      if (!open || filling || write_valid || symbol_word) begin
+      // every octet of the frame, one per input word, restarts the count,
+      // since the router writes the bank only once in eight octets. The
+      // octets are taken behind the aligner, so the count cannot run out
+      // between a frame's last word and its last bank write.
+      if (!open || filling || write_valid || octet_valid) begin
         idle_count <= '0;
       end else if (idle_count != 16'hFFFF) begin
         idle_count <= idle_count + 16'd1;
