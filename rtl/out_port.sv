@@ -68,6 +68,11 @@ module out_port (
 
   wire launch = read_valid & ~tx_reset_east;
 
+  // No register input from the core changes on a core_clk_div2 edge. The
+  // ready pads are left out, since their timing is the board's.
+  east_inputs_stable: assert property (@(posedge core_clk) disable iff (!rst_n)
+    slot_next && !test_mode |=> $stable({read_data, launch, launch & read_sof, launch & read_err, read_stream}));
+
   // Test mode blocks the ready pads, so in scan the capture registers take 0
   // and the pads need no hold delay against the tester's core_clk. The
   // registers are clocked late by the layout for setup against out_clk, and a
