@@ -46,3 +46,25 @@ bank-stages:
 	  sed -n '/^corner /,$$p' $(BANK_STAGES_REPORT).$$corner.log >> $(BANK_STAGES_REPORT); \
 	done
 	@cat $(BANK_STAGES_REPORT)
+
+# setup and hold of the paths between the clock domains in the shift mode, where the tester drives the
+# clock pads in phase, on the parasitics that a sign-off run extracted
+SHIFT_CROSSINGS_SIGNOFF ?= $(SIGNOFF_OUT)
+SHIFT_CROSSINGS_REPORT ?= build/reports/$(SIGNOFF_NAME)/shift_crossings.txt
+
+.PHONY: shift-crossings
+
+shift-crossings:
+	@mkdir -p $(dir $(SHIFT_CROSSINGS_REPORT))
+	@rm -f $(SHIFT_CROSSINGS_REPORT)
+	@for corner in slow fast; do \
+	  spef=$(SHIFT_CROSSINGS_SIGNOFF)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; *) echo fast_1p32V_m40C;; esac).spef; \
+	  test -f $$spef || { echo "shift crossings: CANNOT RUN, no $$spef"; exit 2; }; \
+	  libs="$(BANK_STAGES_LIBS_slow)"; test $$corner = fast && libs="$(BANK_STAGES_LIBS_fast)"; \
+	  LEF_FILES="$(LEF_FILES)" CORNER=$$corner CORNER_LIBS="$$libs" ODB_FILE=$(SIGNOFF_HANDOFF)/final.odb \
+	    SDC_FILE=constraints/shift.sdc SPEF_FILE=$$spef $(OPENROAD) -no_init -no_splash -exit scripts/shift_crossings.tcl \
+	    > $(SHIFT_CROSSINGS_REPORT).$$corner.log 2>&1 || { tail -5 $(SHIFT_CROSSINGS_REPORT).$$corner.log; exit 2; }; \
+	  grep -q '^shift crossings: CANNOT RUN' $(SHIFT_CROSSINGS_REPORT).$$corner.log && { grep '^shift crossings' $(SHIFT_CROSSINGS_REPORT).$$corner.log; exit 2; }; \
+	  sed -n '/^corner /,$$p' $(SHIFT_CROSSINGS_REPORT).$$corner.log >> $(SHIFT_CROSSINGS_REPORT); \
+	done
+	@cat $(SHIFT_CROSSINGS_REPORT)
