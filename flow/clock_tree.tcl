@@ -468,6 +468,34 @@ foreach register $ready_registers {
 if {[env_var_exists_and_non_empty DIVIDER_CLOCK_ONLY] && $::env(DIVIDER_CLOCK_ONLY)} {
   set divider_pin [get_pins -hierarchical {u_core.u_out_port.divider*/Q}]
   set divider_net [[sta::sta_to_db_pin $divider_pin] getNet]
+
+  # Placement's repair can leave buffers or an inverter pair between the divider and the clock mux. The
+  # mux input is joined to the divider's own net again, since an even number of inversions lies between.
+  set mux_input [[[ord::get_db_block] findInst u_core.u_out_port.u_clock_mux.u_mux] findITerm A0]
+  set net [$mux_input getNet]
+  set inversions 0
+  while {$net ne $divider_net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      utl::error FLW 945 "clock tree: the clock mux input [$net getName] is not driven from the divider through buffers"
+    }
+    set cell [lindex [get_lib_cells [[[$driver getInst] getMaster] getName]] 0]
+    if {[get_property $cell is_inverter]} {
+      incr inversions
+    } elseif {![get_property $cell is_buffer]} {
+      utl::error FLW 945 "clock tree: [[$driver getInst] getName] between the divider and the clock mux is no buffer"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$inversions % 2 != 0} {
+    utl::error FLW 945 "clock tree: an odd number of inverters lies between the divider and the clock mux"
+  }
+  if {[$mux_input getNet] ne $divider_net} {
+    $mux_input disconnect
+    $mux_input connect $divider_net
+    utl::info FLW 946 "clock tree: clock mux input joined to the divider past $inversions inverters"
+  }
+
   set data_loads {}
   foreach term [$divider_net getITerms] {
     if {[$term isInputSignal] && ![string match *u_clock_mux* [[$term getInst] getName]]} {
