@@ -9,6 +9,7 @@ module chakwal_tb;
   localparam real SYM_PERIOD = 10.0;
   localparam real SPI_PERIOD = 100.0;
   localparam int GRACE_CYCLES = 12;
+  localparam real READY_DELAY = 1.0;
   localparam real WATCHDOG_US = 2500.0;
 
   // buffers picked by the runs, from the count and the reset stream map (buffer b on stream b mod 4)
@@ -27,6 +28,21 @@ module chakwal_tb;
   localparam int CUT_SYMBOLS = 32 + 8 * 64;
   localparam int CUT_GAP = 150;
   localparam bit [31:0] CUT_TIMEOUT = 32'd64;
+
+  // legal gaps of the rx run. eight gaps of SLOW_GAP add up past the default
+  // idle timeout within one bank word at either grade, so a count that only
+  // bank writes restart fills the frame in the first of the 16 bank words that
+  // SLOW_WORDS covers. a whole frame at this rate would take 2.7 ms.
+  localparam int LONG_GAP = 1000;
+  localparam int SLOW_GAP = 260;
+  localparam int SLOW_WORDS = 128;
+  localparam bit [31:0] DEFAULT_TIMEOUT = 32'd2048;
+
+  // transmit reset sweep of the tx run, over the edges around the launch of word 511
+  localparam int SWEEP_REACH = 2;
+  localparam int WRITE_BITS = 48;
+  localparam real WRITE_LAST_RISE = SPI_PERIOD / 2.0 + (WRITE_BITS - 1) * SPI_PERIOD;
+  localparam int APPLY_CYCLES = 8;
 
   logic sym_clk;
   logic [23:0] sym_data;
@@ -120,6 +136,7 @@ module chakwal_tb;
   // clocks
 
   bit sym_clk_running = 1;
+  bit sym_clk_stop_level = 0;
   bit core_clk_held = 0;
   bit sym_clk_held = 0;
 
@@ -138,7 +155,7 @@ module chakwal_tb;
     #3.3;
     forever begin
       #(SYM_PERIOD / 2.0);
-      if (!sym_clk_held && (sym_clk || sym_clk_running))
+      if (!sym_clk_held && (sym_clk_running || sym_clk != sym_clk_stop_level))
         sym_clk = ~sym_clk;
     end
   end
@@ -177,13 +194,17 @@ module chakwal_tb;
   // resets that land late, idle timeout
 
   realtime last_core_rise;
+  real core_rise_period;
+  longint core_edges = 0;
   bit rx_commit_pending = 0;
   realtime rx_commit_time;
   bit tx_hold_pending = 0;
   realtime tx_hold_time;
 
   always @(posedge core_clk) begin
+    core_rise_period = $realtime - last_core_rise;
     last_core_rise = $realtime;
+    core_edges++;
     if (rx_commit_pending && $realtime >= rx_commit_time) begin
       rx_commit_pending = 0;
       model.receive_stop_commit();
@@ -269,6 +290,7 @@ module chakwal_tb;
 
   task automatic out_edge();
     bit allowed;
+    bit [3:0] next_ready;
     edge_number++;
     ready_seen[edge_number % 8] = out_ready;
     model.out_edge = edge_number;
@@ -288,19 +310,44 @@ module chakwal_tb;
       if (fairness_on)
         count_turns(out_stream);
       board.take_word(out_stream, out_data, out_sof, out_err, last_core_rise);
+      if (out_stream == 0)
+        follow_stream_0(out_sof);
     end else if (out_sof || out_err) begin
       board.fail("out_sof or out_err high without out_valid");
     end
 
+    // board delay
+    next_ready = out_ready;
     for (int s = 0; s < 4; s++) begin
       if (ready_toggle_ppm[s] > 0) begin
         if (random.chance(ready_toggle_ppm[s]))
-          out_ready[s] = ~out_ready[s];
+          next_ready[s] = ~next_ready[s];
       end else begin
-        out_ready[s] = ready_target[s];
+        next_ready[s] = ready_target[s];
       end
     end
+    out_ready <= #(READY_DELAY) next_ready;
   endtask
+
+  // launch edges of the words of stream 0
+  longint frame_start_edge;
+  longint last_word_edge;
+  int frames_started = 0;
+  int frame_words_seen;
+  bit frame_break;
+
+  function automatic void follow_stream_0(bit sof);
+    if (sof) begin
+      frame_start_edge = core_edges;
+      frame_words_seen = 0;
+      frame_break = 0;
+      frames_started++;
+    end else if (core_edges != frame_start_edge + 2 * frame_words_seen) begin
+      frame_break = 1;
+    end
+    last_word_edge = core_edges;
+    frame_words_seen++;
+  endfunction
 
   // spi
 
@@ -542,6 +589,8 @@ module chakwal_tb;
       board.fail($sformatf("run did not produce its case: tie %0d frame has tag %08h", tie, frame.tag));
   endfunction
 
+  int skipped_before_sweep = 0;
+
   function automatic void check_plan();
     bit [7:0] offsets;
     bit [3:0] phases;
@@ -594,9 +643,10 @@ module chakwal_tb;
       "rx": begin
         expect_count(CNT_FILLED, 4 + CUTS);
         expect_frame(2, 1, 1);
+        expect_cases_whole();
       end
       "tx":
-        if (model.counter[CNT_SKIPPED] < 5)
+        if (skipped_before_sweep < 5)
           board.fail("run did not produce its case: fewer than five frames skipped");
       "maps": begin
         expect_count(CNT_DROP_VCID, 1);
@@ -1049,6 +1099,69 @@ module chakwal_tb;
     fairness_on = 1;
   endtask
 
+  // case frames, found in the model by VCID and frame count
+
+  string case_name[$];
+  int case_vcid[$];
+  int case_count[$];
+
+  function automatic cadu_settings case_frame(string name, int vcid);
+    case_name.push_back(name);
+    case_vcid.push_back(vcid);
+    case_count.push_back(vcid_count[vcid]);
+    return next_frame(vcid);
+  endfunction
+
+  function automatic model_frame find_frame(int vcid, int frame_count);
+    foreach (model.stored_frames[i])
+      if (model.stored_frames[i].words[2][5:0] == 6'(vcid) &&
+          {model.stored_frames[i].words[3], model.stored_frames[i].words[4][15:8]} == 24'(frame_count))
+        return model.stored_frames[i];
+    return null;
+  endfunction
+
+  // printed even past the board's limit, so that every case that failed is named
+  function automatic void fail_case(string message);
+    board.errors++;
+    $display("BENCH FAIL at %t: %s", $realtime, message);
+  endfunction
+
+  function automatic void expect_cases_whole();
+    model_frame frame;
+    foreach (case_name[i]) begin
+      frame = find_frame(case_vcid[i], case_count[i]);
+      if (frame == null || frame.filled)
+        fail_case($sformatf("run did not produce its case: %s: frame %0d of VCID %0d was not stored whole",
+                            case_name[i], case_count[i], case_vcid[i]));
+      else if (!frame.sent || frame.bad)
+        fail_case($sformatf("%s: frame %0d (VCID %0d, count %0d) was not sent whole", case_name[i], frame.number,
+                            case_vcid[i], case_count[i]));
+    end
+  endfunction
+
+  // FRAMES_FILLED and SYNC_LOSSES against the model since the last call
+  bit [15:0] filled_read = 0;
+  bit [15:0] losses_read = 0;
+  bit [15:0] filled_expected = 0;
+  bit [15:0] losses_expected = 0;
+
+  task automatic expect_no_fill(string name);
+    bit [31:0] filled;
+    bit [31:0] losses;
+    spi_read(ADDR_COUNTERS + CNT_FILLED, filled);
+    spi_read(ADDR_COUNTERS + CNT_SYNC_LOSS, losses);
+    if (filled[15:0] - filled_read != model.counter[CNT_FILLED] - filled_expected ||
+        losses[15:0] - losses_read != model.counter[CNT_SYNC_LOSS] - losses_expected)
+      fail_case($sformatf("%s: FRAMES_FILLED rose by %0d and SYNC_LOSSES by %0d, expected %0d and %0d", name,
+                          16'(filled[15:0] - filled_read), 16'(losses[15:0] - losses_read),
+                          16'(model.counter[CNT_FILLED] - filled_expected),
+                          16'(model.counter[CNT_SYNC_LOSS] - losses_expected)));
+    filled_read = filled[15:0];
+    losses_read = losses[15:0];
+    filled_expected = model.counter[CNT_FILLED];
+    losses_expected = model.counter[CNT_SYNC_LOSS];
+  endtask
+
   // receive reset and idle timeout
 
   task automatic stop_sym_clk(longint at, real nanoseconds);
@@ -1142,6 +1255,90 @@ module chakwal_tb;
       if (slot == SLOTS_PER_BUFFER - 1)
         ready_target[stream] = 1'b1;
     end
+
+    // then word-aligned frames in lock, none of which may be filled
+    lead_in(0, 10);
+    source.cadu(next_frame(13));
+    spi_write(ADDR_IDLE_TIMEOUT, DEFAULT_TIMEOUT);
+    expect_no_fill("the idle timeout cuts");
+    receive_gaps();
+    receive_short_timeouts();
+    receive_clock_stops();
+  endtask
+
+  // sym_valid gaps inside frames at the default idle timeout
+
+  task automatic receive_gaps();
+    longint start;
+    string gaps_name;
+    string slow_name;
+    gaps_name = $sformatf("three %0d-cycle sym_valid gaps in one frame", LONG_GAP);
+    slow_name = $sformatf("slow link, a %0d-cycle gap after each of %0d words", SLOW_GAP, SLOW_WORDS);
+
+    // one valid word between the gaps
+    start = source.appended;
+    source.cadu(case_frame(gaps_name, 10));
+    for (int g = 0; g < 3; g++)
+      source.gap(LONG_GAP, octet_symbol(start, 300) + 8 * g);
+    source.cadu(case_frame($sformatf("the frame after the %0d-cycle gaps", LONG_GAP), 11));
+
+    // sixteen whole bank words from octet 100, then full rate again
+    start = source.appended;
+    source.cadu(case_frame(slow_name, 12));
+    for (int w = 1; w <= SLOW_WORDS; w++)
+      source.gap(SLOW_GAP, octet_symbol(start, 100 + w));
+    source.cadu(case_frame("the frame after the slow link", 13));
+
+    wait_symbol(octet_symbol(start, 100));
+    expect_no_fill(gaps_name);
+    wait_source_empty();
+    expect_no_fill(slow_name);
+  endtask
+
+  // IDLE_TIMEOUT of 4 and 8 at full rate, the second frame followed by sym_valid low
+  // while the counters are read. the timeout is written between frames.
+
+  task automatic receive_short_timeouts();
+    int vcid;
+    for (int timeout = 4; timeout <= 8; timeout += 4) begin
+      vcid = (timeout == 4) ? 10 : 12;
+      spi_write(ADDR_IDLE_TIMEOUT, 32'(timeout));
+      source.cadu(case_frame($sformatf("IDLE_TIMEOUT of %0d at full rate", timeout), vcid));
+      source.cadu(case_frame($sformatf("IDLE_TIMEOUT of %0d, sym_valid low after the frame's last word", timeout),
+                             vcid + 1));
+      wait_source_empty();
+      expect_no_fill($sformatf("IDLE_TIMEOUT of %0d", timeout));
+    end
+    spi_write(ADDR_IDLE_TIMEOUT, DEFAULT_TIMEOUT);
+  endtask
+
+  // sym_clk stopped high, then low, right after the edge that samples the last word of a frame
+
+  task automatic receive_clock_stops();
+    longint start;
+    string name;
+    for (int level = 1; level >= 0; level--) begin
+      name = $sformatf("sym_clk stopped %s", level ? "high" : "low");
+      start = source.appended;
+      source.cadu(case_frame($sformatf("last word sampled, then %s", name), 12 - 2 * level));
+      source.cadu(case_frame($sformatf("the frame after %s", name), 13 - 2 * level));
+      stop_after_sample(start + CADU_SYMBOLS, 1'(level), int'(DEFAULT_TIMEOUT) + random.range(200, 2000));
+      wait_source_empty();
+      expect_no_fill(name);
+      spi_expect(ADDR_STATUS, model.register_value(ADDR_STATUS), $sformatf("STATUS after %s", name));
+    end
+  endtask
+
+  // the clock stops once the word that ends before the given symbol has been sampled
+  task automatic stop_after_sample(longint index, bit level, int cycles);
+    if (source.taken >= index)
+      board.fail($sformatf("run did not produce its case: symbol %0d went out before sym_clk could stop", index));
+    wait_symbol(index);
+    sym_clk_stop_level = level;
+    sym_clk_running = 0;
+    #(cycles * core_period);
+    sym_clk_running = 1;
+    sym_clk_stop_level = 0;
   endtask
 
   // transmit reset with a backlog, a second one ended on the other out_clk phase,
@@ -1226,6 +1423,137 @@ module chakwal_tb;
     if (frame_a.sent)
       board.fail("remap case: frame A finished with stream 1 stopped");
     ready_target[1] = 1'b1;
+
+    wait_drained(100.0);
+    skipped_before_sweep = model.counter[CNT_SKIPPED];
+    transmit_reset_sweep();
+  endtask
+
+  // transmit reset swept across the launch of word 511 of a frame on stream 0
+
+  bit [15:0] sent_read;
+  bit [15:0] skipped_read;
+
+  // delay from a core_clk rising edge that puts the last spi_sck rising edge of a write mid-cycle
+  function automatic real write_phase();
+    real phase;
+    phase = core_rise_period / 2.0 - (WRITE_LAST_RISE - core_rise_period * $floor(WRITE_LAST_RISE / core_rise_period));
+    while (phase < 0.5)
+      phase += core_rise_period;
+    return phase;
+  endfunction
+
+  // one frame of VCID 10, stored whole, is sent back to back on stream 0 and cut by CONTROL = 2,
+  // written from the core edge at offset from the one that launches its word 511
+  task automatic reset_frame_at(longint first_symbol, int frame_count, int offset, output int last_word,
+                                output longint lead);
+    model_frame frame;
+    int started;
+    longint start_edge;
+    bit [15:0] sent_before;
+    bit [15:0] skipped_before;
+    bit [31:0] sent;
+    bit [31:0] skipped;
+
+    wait_symbol(first_symbol + CADU_SYMBOLS + 64);
+    repeat (40)
+      @(posedge core_clk);
+    frame = find_frame(10, frame_count);
+    last_word = -1;
+    lead = 0;
+    if (frame == null || !frame.complete) begin
+      board.fail($sformatf("run did not produce its case: frame %0d of VCID 10 was not stored", frame_count));
+      return;
+    end
+
+    sent_before = model.counter[CNT_SENT];
+    skipped_before = model.counter[CNT_SKIPPED];
+    started = frames_started;
+    ready_target[0] = 1'b1;
+    wait (frames_started > started);
+    start_edge = frame_start_edge + 2 * (FRAME_WORDS - 1) + offset;
+    if (core_edges >= start_edge)
+      board.fail($sformatf("run did not produce its case: the write for offset %0d started late", offset));
+    wait (core_edges >= start_edge);
+    #(write_phase());
+    spi_write(ADDR_CONTROL, 32'h2);
+    while (!board.holding)
+      @(posedge core_clk);
+    ready_target[0] = 1'b0;
+    last_word = frame_words_seen - 1;
+    lead = last_word_edge - start_edge;
+    if (frame_break)
+      board.fail($sformatf("run did not produce its case: frame %0d was not sent back to back", frame.number));
+    spi_write(ADDR_CONTROL, 32'h0);
+
+    // FRAMES_SENT and FRAMES_SKIPPED against the words that the port showed
+    spi_read(ADDR_COUNTERS + CNT_SENT, sent);
+    spi_read(ADDR_COUNTERS + CNT_SKIPPED, skipped);
+    $display("sweep: CONTROL = 2 written from %0d core edges before the launch of word 511, port showed words 0 to %0d, FRAMES_SENT +%0d, FRAMES_SKIPPED +%0d",
+             -offset, last_word, 16'(sent[15:0] - sent_read), 16'(skipped[15:0] - skipped_read));
+    if (16'(sent[15:0] - sent_read) != 16'(model.counter[CNT_SENT] - sent_before) ||
+        16'(skipped[15:0] - skipped_read) != 16'(model.counter[CNT_SKIPPED] - skipped_before))
+      board.fail($sformatf("transmit reset %s the launch of word 511, written from %0d core edges before it: the port showed words 0 to %0d of frame %0d, but FRAMES_SENT rose by %0d and FRAMES_SKIPPED by %0d, where the port asks for %0d and %0d",
+                           last_word == FRAME_WORDS - 1 ? "at or after" : "at or before", -offset, last_word,
+                           frame.number, 16'(sent[15:0] - sent_read),
+                           16'(skipped[15:0] - skipped_read), 16'(model.counter[CNT_SENT] - sent_before),
+                           16'(model.counter[CNT_SKIPPED] - skipped_before)));
+    sent_read = sent[15:0];
+    skipped_read = skipped[15:0];
+  endtask
+
+  // the first write cuts a frame near its end. the last word that the port
+  // shows gives the write's latency to within two edges, since the port cannot
+  // tell whether a launch at the reset's own edge went out, so the sweep covers
+  // SWEEP_REACH edges on either side of word 511's launch for all three.
+  task automatic transmit_reset_sweep();
+    longint first[$];
+    int frame_count[$];
+    int points;
+    int last_word;
+    longint lead;
+    longint unused;
+    int cut_early;
+    int at_510;
+    int whole;
+    bit [31:0] value;
+
+    // two frames of unmapped VCID 30 after each, so that the next header comes after the reset has ended
+    points = 2 * SWEEP_REACH + 4;
+    ready_target[0] = 1'b0;
+    for (int p = 0; p < points; p++) begin
+      first.push_back(source.appended);
+      frame_count.push_back(vcid_count[10]);
+      source.cadu(next_frame(10));
+      source.cadu(next_frame(30));
+      source.cadu(next_frame(30));
+    end
+    spi_read(ADDR_COUNTERS + CNT_SENT, value);
+    sent_read = value[15:0];
+    spi_read(ADDR_COUNTERS + CNT_SKIPPED, value);
+    skipped_read = value[15:0];
+
+    reset_frame_at(first[0], frame_count[0], -(int'(WRITE_LAST_RISE / core_period) + APPLY_CYCLES + 64), last_word,
+                   lead);
+    if (last_word < 0 || last_word >= FRAME_WORDS - 2)
+      board.fail($sformatf("run did not produce its case: the first reset of the sweep left words 0 to %0d", last_word));
+
+    cut_early = 0;
+    at_510 = 0;
+    whole = 0;
+    for (int p = 1; p < points; p++) begin
+      reset_frame_at(first[p], frame_count[p], p - 1 - SWEEP_REACH - 2 - int'(lead), last_word, unused);
+      if (last_word == FRAME_WORDS - 1)
+        whole++;
+      else if (last_word == FRAME_WORDS - 2)
+        at_510++;
+      else if (last_word >= 0)
+        cut_early++;
+    end
+    if (cut_early == 0 || at_510 == 0 || whole == 0)
+      board.fail($sformatf("run did not produce its case: the sweep ended %0d frames before word 510, %0d after it and sent %0d whole",
+                           cut_early, at_510, whole));
+    ready_target[0] = 1'b1;
   endtask
 
   // buffer count and frames per buffer as the package builds them

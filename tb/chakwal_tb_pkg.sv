@@ -355,6 +355,15 @@ package chakwal_tb_pkg;
       end
     endfunction
 
+    // a frame's first fault is printed, later ones are only counted
+    function void fail_frame(model_frame frame, string message);
+      if (frame.bad)
+        errors++;
+      else
+        fail(message);
+      frame.bad = 1;
+    endfunction
+
     function void clear();
       for (int s = 0; s < STREAMS; s++) begin
         current[s] = null;
@@ -420,19 +429,15 @@ package chakwal_tb_pkg;
       w = index[stream];
 
       if (w >= frame.known && !frame.filled) begin
-        fail($sformatf("stream %0d: frame %0d word %0d sent before its symbols were presented", stream,
-                       frame.number, w));
-        frame.bad = 1;
+        fail_frame(frame, $sformatf("stream %0d: frame %0d word %0d sent before its symbols were presented", stream,
+                                    frame.number, w));
       end else if (!word_matches(frame, stream, w, data)) begin
-        fail($sformatf("stream %0d: frame %0d (buffer %0d) word %0d is %04h, expected %04h%s", stream,
-                       frame.number, frame.buffer, w, data, frame.expected_word(w),
-                       frame.filled ? " or fill" : ""));
-        frame.bad = 1;
+        fail_frame(frame, $sformatf("stream %0d: frame %0d (buffer %0d) word %0d is %04h, expected %04h%s", stream,
+                                    frame.number, frame.buffer, w, data, frame.expected_word(w),
+                                    frame.filled ? " or fill" : ""));
       end
-      if (err != (frame.filled && w == FRAME_WORDS - 1)) begin
-        fail($sformatf("stream %0d: frame %0d word %0d has out_err %0b", stream, frame.number, w, err));
-        frame.bad = 1;
-      end
+      if (err != (frame.filled && w == FRAME_WORDS - 1))
+        fail_frame(frame, $sformatf("stream %0d: frame %0d word %0d has out_err %0b", stream, frame.number, w, err));
 
       if (w == 1 && frame.latency_candidate && model.ready_low_edge[stream] < frame.header_edge - 3) begin
         real latency;
