@@ -165,7 +165,9 @@ ranges from -224 to +224.
 
 Words with ``sym_valid`` low carry no symbols and are ignored. Within a
 frame, ``sym_valid`` may stay low for at most 1,024 ``sym_clk`` cycles at a
-time. On average at most one CADU (8,192 symbols) arrives every 1,024
+time. A word is taken in at the ``sym_clk`` rising edge that samples it and
+needs no later edge, so ``sym_clk`` may stop, high or low, right after the
+edge that samples the last word of a frame. On average at most one CADU (8,192 symbols) arrives every 1,024
 ``sym_clk`` cycles.
 
 Channel bits, phase and inversion
@@ -459,8 +461,11 @@ Receive reset
   while it was asserted is used.
 
 Transmit reset
-  Takes effect in the core cycle in which the write is applied. The frame on
-  the port for each stream ends where it is, and the next word of that
+  Takes effect in the core cycle in which the write is applied, from the
+  ``core_clk`` edge that applies it. ``out_valid`` is low from the first
+  ``out_clk`` rising edge after that edge. A word launched at an ``out_clk``
+  rising edge that coincides with it is still sent, and counted in
+  ``FRAMES_SENT`` when it is word 511. The frame on the port for each stream ends where it is, and the next word of that
   stream carries ``out_sof``. Every stored frame that has not been sent
   whole, and every frame whose header is accepted while the reset is
   asserted, is discarded and counted once in ``FRAMES_SKIPPED``. A frame
@@ -483,8 +488,9 @@ Idle timeout
 When a frame is being stored and no word of it arrives for
 ``IDLE_TIMEOUT`` core cycles (``sym_valid`` low or ``sym_clk`` stopped), the
 frame is completed with fill exactly as for a receive reset, and the
-synchronizer returns to search. ``IDLE_TIMEOUT`` of zero turns the timeout
-off.
+synchronizer returns to search. The count restarts with every word of the
+frame, so gaps between words never add up. ``IDLE_TIMEOUT`` of zero turns
+the timeout off.
 
 SPI protocol
 ------------

@@ -25,8 +25,11 @@ figures from the runs.
 Data flow
 ---------
 
-Eight 3-bit soft symbols arrive in each ``sym_clk`` cycle. They are captured
-in pad registers beside the west pads and written into an asynchronous FIFO.
+Eight 3-bit soft symbols arrive in each ``sym_clk`` cycle. Each word is
+sampled from the west pads straight into its entry of an asynchronous FIFO,
+whose entries are the pad registers, and the write pointer counts it at the
+same edge. A sampled word is therefore in the FIFO even when ``sym_clk``
+stops right after the edge that sampled it.
 On the ``core_clk`` side the FIFO is read at most one word per cycle into a
 symbol window. Because the core runs at 1.15 times the symbol rate, the FIFO
 drains faster than it fills.
@@ -135,8 +138,10 @@ that reason (DR-14).
 Crossings
 ~~~~~~~~~
 
-The crossings are constrained by a maximum delay without clock latency and
-have no hold check. No clock group is declared between the domains.
+In ``func`` the crossings are constrained by a maximum delay without clock
+latency and have no hold check. No clock group is declared between the
+domains. In ``shift`` the clock pads run in phase and the same paths are
+timed as one-cycle paths (see Test structure).
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +257,8 @@ writes), marked so that ``out_err`` is high with its word 511, and counted in
 ``FRAMES_FILLED``. ``fill_busy`` is high while this runs. Frames already
 stored are sent as usual.
 
-Both FIFO pointers restart at zero. On the ``sym_clk`` side the pad registers
-and the write side are held by the output of the reset synchronizer, which
+Both FIFO pointers restart at zero. On the ``sym_clk`` side the FIFO entries
+and the write pointer are held by the output of the reset synchronizer, which
 releases them two ``sym_clk`` edges after the receive reset falls. No word
 written before or during the reset can be read after it.
 
@@ -266,7 +271,12 @@ discarded, freed and counted once in ``FRAMES_SKIPPED``. A slot whose header
 is accepted during the reset, and the slot still being written when the reset
 ends, are discarded too and freed when the writer has finished them. Skip
 events may be counted one per cycle but none is lost. The east boundary
-registers hold ``out_valid`` low. After release the reader starts with the
+registers hold ``out_valid`` low. They take the reset from a copy in the
+output port that is loaded only on the core edges that are not
+``core_clk_div2`` edges and holds the value that the reset has just before
+their edge, so a word launched at the ``core_clk_div2`` edge at which the
+reset takes effect is sent, and counted in ``FRAMES_SENT`` when it is word
+511. After release the reader starts with the
 first frame whose header is accepted after the reset, each stream starts a
 new frame with ``out_sof``, and the ready capture registers are used from the
 first ``out_clk`` edge.
@@ -291,9 +301,10 @@ When a frame is open and no word of it arrives for ``IDLE_TIMEOUT`` core
 cycles, the fill sequencer completes it as for a receive reset and raises
 ``rx_abort`` for one cycle. ``rx_abort`` acts on the sync state machine,
 aligner and router as a one-cycle receive reset, so the synchronizer returns
-to search. The reset value of 2,048 core cycles (17.8 us) is longer than the
-longest ``sym_valid`` gap that the Chakwal-FSD interface allows within a
-frame.
+to search. The count restarts on every word read from the symbol FIFO, not
+only on the router's bank writes, which come once in eight words. The reset
+value of 2,048 core cycles (17.8 us) is longer than the longest
+``sym_valid`` gap that the Chakwal-FSD interface allows within a frame.
 
 Resets during BIST
 ~~~~~~~~~~~~~~~~~~
@@ -317,7 +328,7 @@ Units
      - planned cells
    * - symbol capture
      - ``rx_capture``
-     - pad registers, FIFO both sides, FIFO read register
+     - FIFO entries at the pads, FIFO both sides, FIFO read register
      - 900
    * - correlator bank
      - ``asm_correlator``
@@ -579,9 +590,7 @@ Chakwal-FSD interface states.
 
    * - step
      - core cycles
-   * - word at the west pads until captured
-     - 1.15
-   * - FIFO write
+   * - word at the west pads until captured in its FIFO entry
      - 1.15
    * - write pointer synchronizer and FIFO read register
      - 4
@@ -608,13 +617,13 @@ Chakwal-FSD interface states.
    * - east register to pad, 10 pF at the slow corner
      - 0.55
    * - total
-     - 20.85
+     - 19.70
 
 Release 1.2 applies the routing rules as header octet 5 arrives, one octet
 later than before, and the bench's figure rose from 17.15 to 18.30 cycles,
 19.51 with the east pad delay (release 1.2 run).
 
-The margin is 1.15 cycles (10.0 ns). This is the tightest budget in the chip,
+The margin is 2.30 cycles (20.0 ns). This is the tightest budget in the chip,
 and no stage may be added on this path without removing one. The bench
 measures the figure at the pads of the RTL, where the pads have no delay, so
 the figure of the RTL must stay at or under 22 cycles less the east pad
@@ -661,6 +670,16 @@ The sign-off modes are ``func`` and ``shift``. In ``func`` both ``test_mode``
 and ``scan_en`` are held low by case analysis. In ``shift``, ``test_mode`` is
 held high and ``scan_en`` is left free, so the shift paths and the capture
 paths are both timed at the 25 MHz shift clock (DR-11).
+
+The tester drives ``core_clk``, ``sym_clk`` and ``spi_sck`` from one 25 MHz
+clock in phase (integration notes, Test mode). In capture the paths between
+the three domains are then one-cycle paths, so ``shift`` times them for
+setup and hold without the crossing exceptions of ``func``, and the hold ECO
+repairs them in that mode. The ``core_clk`` registers sit 1.0 to 2.3 ns down
+their tree against about 0.5 ns for the ``sym_clk`` registers, so the paths
+from ``sym_clk`` and ``spi_sck`` registers into ``core_clk`` registers (FIFO
+words, write pointer, SPI request, command, address and data) take hold
+delay, which their functional bound of one core period leaves room for.
 
 Scan uses 16 chains: 14 on ``core_clk``, one on ``sym_clk`` and one on
 ``spi_sck``. Each chain stays within one clock domain, so no shift path
