@@ -528,8 +528,8 @@ before work started.
        derivative has its own flow settings, which include the parent's and
        override them, its own build folder, hand-off and design files, and
        its bank-lead rule is a setting that the parent leaves unset.
-     - ``make final`` of the parent at the head gives release 2.0's DEF
-       (2be99dd38667).
+     - ``make final`` of the parent at release 2.2 (``8e5e639``) gave
+       release 2.0's DEF (2be99dd38667).
 
 Deep-buffer derivative (release 2.2)
 ------------------------------------
@@ -597,8 +597,9 @@ the faults found in the plan for it before work started.
        width rule that counts both columns and the channel, and a
        correlator area that ends at the west column. The released layouts
        must stay as they are.
-     - ``make final`` of the released products at the head, which must
-       give their DEFs ``2be99dd38667`` and ``7fd3b10b09cb``. The
+     - ``make final`` of the released products at release 2.2
+       (``8e5e639``), which gave their DEFs ``2be99dd38667`` and
+       ``7fd3b10b09cb``. The
        derivative's floorplan check and early sign-off in CI.
    * - DD-4
      - moderate
@@ -613,8 +614,8 @@ the faults found in the plan for it before work started.
        ``BANK_WORDS``, which the define ``CHAKWAL_DEEP_BANKS`` sets, and
        the bank wrapper picks the macro by the same define. The guards
        hold at a power-of-two slot count, which also admits eight buffers
-       of four frames. The four-frame builds at ten and six buffers
-       synthesize to netlists byte-identical to release 2.1's.
+       of four frames. At release 2.2 the four-frame builds at ten and six
+       buffers synthesized to netlists byte-identical to release 2.1's.
      - The bench at eight deep buffers with its buffer-full and stall cases
        (``make bench-counts`` and its run record). The BIST check with a
        stuck bit above word 511 (bank 5, word ``2A5``). The equivalence
@@ -635,3 +636,71 @@ the faults found in the plan for it before work started.
        run whose length is not March C- over the bank's words. The bench's
        check of ``BUFFERS``, and the Chakwal-FSD interface read against the
        bench.
+
+Faults found after release 2.2
+------------------------------
+
+Rows RF-1 to RF-4 give faults of the released RTL and constraints that
+legal inputs or the test procedure expose in every product. Each has a
+case in the testbench or a report that fails on the release 2.2 design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - RF-1
+     - serious
+     - The idle count restarted only on the router's bank writes, one for
+       every eight input words, so legal gaps inside one bank word added
+       up. Three ``sym_valid`` gaps of 1,000 ``sym_clk`` cycles in one
+       frame, a link slower than 64 bits per ``IDLE_TIMEOUT`` (a gap of
+       260 cycles after every word) or an ``IDLE_TIMEOUT`` of 4 to 8 at
+       full rate filled stored frames and lost the next one.
+     - The count restarts on every octet that the aligner delivers to the
+       router, one for each input word of a delivered frame, so gaps are
+       measured word by word and the count cannot run out between a frame's
+       last word and its last bank write.
+     - ``rx``: three gaps, 128 slow words, ``IDLE_TIMEOUT`` of 4 and 8 at
+       full rate and with ``sym_valid`` low after a frame.
+   * - RF-2
+     - serious
+     - The pad register took each word at its edge and wrote it into the
+       FIFO only at the next ``sym_clk`` edge. With ``sym_clk`` stopped
+       right after the edge that sampled a frame's last word, the word
+       stayed in the pad register, the idle timeout filled the frame and
+       the synchronizer restarted.
+     - The FIFO entries are the pad registers: each word is sampled into its
+       entry and counted by the write pointer at the same edge.
+     - ``rx``: ``sym_clk`` stopped high and stopped low after a frame's
+       last word, for 2,048 + 200 to 2,000 core cycles.
+   * - RF-3
+     - moderate
+     - The east registers, on ``core_clk_div2``, took ``tx_reset``, a
+       ``core_clk`` register that can change on their own edge. An RTL
+       simulation held word 511 back while ``FRAMES_SENT`` counted the
+       frame; another update order and the timed chip launched it.
+     - The output port keeps a copy of the reset that is loaded only on the
+       core edges that are not ``core_clk_div2`` edges, so the east
+       registers take the value from just before their edge, as the sent
+       count does, and a word launched at the edge at which the reset takes
+       effect is sent.
+     - ``tx``: ``CONTROL`` = 2 swept over two core edges either side of
+       word 511's launch. The RTL assertion ``east_inputs_stable``.
+   * - RF-4
+     - moderate
+     - The shift mode read the crossing constraints, which cut hold between
+       the clock domains because a synchronizer waits. In test mode the
+       tester drives the three clock pads in phase, so in capture these
+       are one-cycle paths, and the ``core_clk`` registers sit 1.0 to
+       2.3 ns down their tree against about 0.5 ns for ``sym_clk``: the
+       FIFO words, the write pointer and the SPI request, command, address
+       and data had no hold check or repair.
+     - The shift mode leaves the crossing constraints out, so these paths
+       are timed for setup and hold there, and the hold ECO repairs them.
+     - Sign-off hold in ``shift`` at every corner. ``make shift-crossings``
+       on each product's sign-off parasitics.

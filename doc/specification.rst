@@ -1928,14 +1928,14 @@ slot (``WORDS_PER_SLOT``).
 
 At a slot count short of a power of two the guards still give a slot number
 past the table a value, for synthesis and the equivalence check, so the
-elaborated logic of the four-frame builds does not change. The builds at ten
-and six buffers synthesize to netlists byte-identical to those of release
-2.1, and the equivalence checker proved the head RTL of each equal to
-release 2.1's synthesized netlist from reset, with 30 and 26 boxes compared
-at their pins. The scripts' two-column mode and the straps on every SRAM
-master must leave the released layouts as they are, so ``make final`` of
-each released product at the head must give its release DEF
-(``2be99dd38667`` and ``7fd3b10b09cb``).
+elaborated logic of the four-frame builds does not change. At release 2.2
+the builds at ten and six buffers synthesized to netlists byte-identical to
+those of release 2.1, and the equivalence checker proved that RTL of each
+equal to release 2.1's synthesized netlist from reset, with 30 and 26 boxes
+compared at their pins. The scripts' two-column mode and the straps on every
+SRAM master left the released layouts as they were: ``make final`` of each
+released product at release 2.2 gave its release DEF (``2be99dd38667`` and
+``7fd3b10b09cb``).
 
 The testbench takes every frames-per-buffer figure from the package or from
 ``BUFFERS``, so that its stall, buffer-full and drop cases fill eight frames
