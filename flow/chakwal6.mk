@@ -12,6 +12,11 @@ export CORE_AREA = 360 362.88 1416 2959.74
 export BANK_COLUMN_WEST = 0.5
 export BANK_COLUMN_SOUTH = 0.5
 
+# The correlator lies in the north field, outside the parent's lower-density area, and its rails carried
+# up to 54% of the LEF limit at the fast grade between straps 120 um apart. Straps at half that pitch
+# halve the run of rail that each via stack collects.
+export CORE_STRAP_PITCH = 60.0
+
 # spares: 15 clusters of 23 cells, 2% of the logic cells; the fields north and south of the column
 # count as regions of their own, and the trunk drops straight from its pad
 export SPARE_CLUSTERS = 15

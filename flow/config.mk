@@ -37,7 +37,9 @@ export CORRELATOR_MAX_DENSITY = 85
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/macros.tcl
 
 # power grid
+# CORE_STRAP_PITCH: the TopMetal1 straps that the Metal1 rails reach through their via stacks
 export PDN_TCL = $(DESIGN_HOME)/flow/pdn.tcl
+export CORE_STRAP_PITCH = 120.0
 export POST_PDN_TCL = $(DESIGN_HOME)/flow/pad_straps.tcl
 
 # scan: flops swapped after the floorplan; after global placement the spare clusters go in

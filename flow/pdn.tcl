@@ -19,7 +19,7 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0
 
 # rails and top mesh
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 120.0 -offset 30.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch $::env(CORE_STRAP_PITCH) -offset 30.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 120.0 -offset 30.0 -extend_to_core_ring
 
 # a rail crossing carries tens of microamperes, so small via stacks leave Metal2 to Metal5 to the router
