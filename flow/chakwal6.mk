@@ -27,3 +27,9 @@ export SPARE_TRUNK = pad
 # Each bank's lead goes past the level that hold needs while the worse of its read and input setup at
 # slow still improves, since a lead chosen by hold alone left the read side the least margin.
 export BANK_LEAD = balance
+
+# hold ECO
+# The ECO's extraction read the shift mode's paths from the sym_clk and spi_sck registers into core_clk
+# registers up to 0.046 ns more hopeful than sign-off's, which left them at +0.084 ns against the 0.10 ns
+# target with the parent's 0.13 ns margin.
+export ECO_HOLD_MARGIN = 0.16
