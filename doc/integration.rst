@@ -88,11 +88,15 @@ fails on 24 items. Sign-off extracts its own parasitics at each corner and
 reads the constraints in ``constraints/``, so the models are compared with
 the project's own timing of the same layout and not with sign-off's reports.
 
-The views of both products were written by ``make views`` at commit
-``7e209b9`` in the working tree, from databases whose DEFs equal those of
-the release run ``release_2_1`` (``2be99dd38667`` and ``7fd3b10b09cb``).
-Views written before that commit, those of release 2.0 among them, have no
-east arcs and no parasitics (``runs/handoff_views.rst``).
+The views of Chakwal-FSD and Chakwal-FSD-8D were written by ``make views``
+in the working tree at commit ``02e81f9``, from the databases that the
+sign-off runs under Runs behind the figures judged (layout DEFs
+``b71445b28b49`` and ``656a303e2889``), and ``make check-views`` passed on
+both at all three corners. The views of Chakwal-FSD-6 were written the same
+way at commit ``e3b8a98`` from its layout (DEF ``2617393c3031``), and
+``make check-views`` passed on them too. Views written before commit ``7e209b9``, those of
+release 2.0 among them, have no east arcs and no parasitics
+(``runs/handoff_views.rst``).
 
 Pads
 ----
@@ -275,7 +279,8 @@ deep, and carries four buses across its width.
      - 15 um, 3 um apart, 4 um outside the core
    * - mesh
      - TopMetal1 vertical, TopMetal2 horizontal
-     - 10 um at a 120 um pitch
+     - 10 um, both at a 120 um pitch (the TopMetal1 pitch is
+       ``CORE_STRAP_PITCH``, 60 um in Chakwal-FSD-6)
    * - rails
      - Metal1, joined to TopMetal1 by via stacks
      - 0.44 um, every row
@@ -305,34 +310,34 @@ full-rate run at that grade's core clock.
      - fast grade
    * - static IR drop, ``VDD``
      - 1.6% at the workload's power
-     - 0.29% (3.1 mV)
-     - 0.34% (3.65 mV)
+     - 0.30% (3.24 mV)
+     - 0.36% (3.89 mV)
    * - static IR drop, ``VSS``
      - 1.6% at the workload's power
-     - 0.30% (3.24 mV)
-     - 0.36% (3.85 mV)
+     - 0.26% (2.83 mV)
+     - 0.32% (3.41 mV)
    * - current density, worst segment
      - 48% of the LEF limit at the workload's power
-     - 21.2% (Metal1 rail of ``VSS``)
-     - 26.6% (Metal1 rail of ``VSS``)
+     - 28.5% (Metal1 rail of ``VSS``)
+     - 35.2% (Metal1 rail of ``VSS``)
    * - current density, worst via
      - 48% of the LEF limit at the workload's power
-     - 7.4% (Via1 of ``VSS``)
-     - 8.9% (Via1 of ``VSS``)
+     - 6.6% (Via1 of ``VDD``)
+     - 7.9% (Via1 of ``VDD``)
    * - current density, worst pad connection
      - 60% of the LEF limit at 1.25 times the workload's power
-     - 1.6% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
+     - 1.5% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
      - 1.8% (TopMetal1 at ``u_pad_vss_west_0``), all ten core pads
    * - power at the workload
      - none
-     - 56.80 mW, of which 38.36 mW in the pads and 18.44 mW in the core
-     - 65.46 mW, of which 43.96 mW in the pads and 21.50 mW in the core
+     - 56.32 mW, of which 38.42 mW in the pads and 17.90 mW in the core
+     - 64.95 mW, of which 44.02 mW in the pads and 20.93 mW in the core
 
 The specification derives the limits at the workload's power from the
 requirement at 1.25 times it. ``IOVDD`` and ``IOVSS`` feed no logic and are
 not analysed.
 
-The core rows hold 107,088 decap cells, 3.70 nF between ``VDD`` and ``VSS``
+The core rows hold 106,743 decap cells, 3.69 nF between ``VDD`` and ``VSS``
 at the typical corner with 82 uW of leakage that the power figures leave out
 (``make decap-figures`` on the layout's DEF).
 
@@ -381,9 +386,12 @@ Clocks
      - asynchronous to ``core_clk``, runs only during transfers
 
 All clocks have 260 ps of setup and 50 ps of hold uncertainty, and cells and
-nets are derated by 5% early and late. The register paths between
-``core_clk`` and the two asynchronous clocks are bounded to one core period
-without clock latency and have no hold check.
+nets are derated by 5% early and late. In the functional mode the register
+paths between ``core_clk`` and the two asynchronous clocks are bounded to one
+core period without clock latency and have no hold check. In scan shift the
+three clock pads are driven in phase, so the shift mode times the same paths
+for setup and hold like any other, and the hold ECO repairs them (figures
+under Port budgets).
 
 The clock tree is the same at both grades. Its latency, the mean arrival of
 each clock at its registers in ``func`` from the pad edge, is:
@@ -397,28 +405,28 @@ each clock at its registers in ``func`` from the pad edge, is:
      - fast grade, slow
      - fast grade, fast
    * - ``core_clk``
-     - 2.639
-     - 1.144
-     - 2.639
-     - 1.144
+     - 2.461
+     - 1.090
+     - 2.461
+     - 1.090
    * - ``core_clk_div2``
-     - 4.280
-     - 1.742
-     - 4.280
-     - 1.742
+     - 4.230
+     - 1.825
+     - 4.230
+     - 1.825
    * - ``sym_clk``
-     - 1.474
-     - 0.626
-     - 1.474
-     - 0.626
+     - 1.161
+     - 0.511
+     - 1.161
+     - 0.511
    * - ``spi_sck``
-     - 1.542
-     - 0.651
-     - 1.542
-     - 0.651
+     - 1.238
+     - 0.547
+     - 1.238
+     - 0.547
 
 The ``core_clk`` trunk, the pad net and the tree buffers below it down to
-the first net that branches (four nets), is routed at twice the width and
+the first net that branches (three nets), is routed at twice the width and
 twice the spacing of each layer. Sign-off checks the spacing of such a net
 against the technology LEF's rule, not against the doubled one, so the
 doubled spacing rests on the router and on the project's clock trunk check
@@ -426,8 +434,11 @@ doubled spacing rests on the router and on the project's clock trunk check
 
 ``core_clk`` must run whenever the chip is out of reset, because the SPI
 handshake, the counters and BIST all run on it. ``sym_clk`` may stop at any
-time, and a frame cut by its stop is completed with fill after the idle
-timeout. ``out_clk`` and the east data leave on the same edge.
+time. Each word is sampled into its FIFO entry, the pad register, and
+counted at the same ``sym_clk`` edge, so a clock that stops right after a
+frame's last word leaves that frame whole. A frame cut by the stop is
+completed with fill after the idle timeout. ``out_clk`` and the east data
+leave on the same edge.
 
 Bank clock lead
 ~~~~~~~~~~~~~~~
@@ -447,48 +458,48 @@ inputs.
      - lead, fast corner (ns)
      - lead, slow corner (ns)
    * - 0
-     - ``clknet_5_2_0__00667_``
-     - 0.228
-     - 0.739
+     - ``clknet_2_0_0__00667_``
+     - 0.230
+     - 0.709
    * - 1
-     - ``clknet_5_2_0__00667_``
-     - 0.307
-     - 0.868
+     - ``clknet_4_0_0__00667_``
+     - 0.168
+     - 0.620
    * - 2
-     - ``clknet_4_2_0__00667_``
-     - 0.497
-     - 1.220
+     - ``clknet_2_0_0__00667_``
+     - 0.421
+     - 1.084
    * - 3
-     - ``clknet_4_2_0__00667_``
-     - 0.557
-     - 1.307
+     - ``clknet_2_0_0__00667_``
+     - 0.439
+     - 1.114
    * - 4
-     - ``clknet_5_1_0__00667_``
-     - 0.409
-     - 1.053
+     - ``clknet_4_0_0__00667_``
+     - 0.369
+     - 0.934
    * - 5
-     - ``clknet_5_0_0__00667_``
-     - 0.364
-     - 0.896
+     - ``clknet_4_0_0__00667_``
+     - 0.393
+     - 0.975
    * - 6
-     - ``clknet_5_0_0__00667_``
-     - 0.409
-     - 1.051
+     - ``clknet_4_1_0__00667_``
+     - 0.369
+     - 0.940
    * - 7
-     - ``clknet_6_0_0__00667_``
-     - 0.270
-     - 0.774
+     - ``clknet_4_1_0__00667_``
+     - 0.368
+     - 0.937
    * - 8
-     - ``clknet_5_0_0__00667_``
-     - 0.386
-     - 0.993
+     - ``clknet_2_0_0__00667_``
+     - 0.645
+     - 1.406
    * - 9
-     - ``clknet_5_0_0__00667_``
-     - 0.394
-     - 1.023
+     - ``clknet_4_1_0__00667_``
+     - 0.332
+     - 0.904
 
 The lead is the same at both grades. At the fast grade it leaves the bank
-reads +0.335 ns (bank 7) or more of setup at the slow corner, and +2.074 ns at
+reads +0.458 ns (bank 1) or more of setup at the slow corner, and +2.197 ns at
 the standard grade (sign-off runs ``chakwal_fast`` and ``chakwal``).
 
 Port budgets
@@ -511,51 +522,51 @@ and ``chakwal_fast`` (fast grade).
    * - ``sym_data[23:0]``, ``sym_valid``
      - ``sym_clk`` rising
      - input 4.5 / 0
-     - +3.380 / +0.131
-     - +3.380 / +0.131
-     - ``sym_data[2]``, ``sym_data[11]``
+     - +3.176 / +0.125
+     - +3.176 / +0.125
+     - ``sym_valid``, ``sym_valid``
    * - ``sym_data[15:0]`` into the scan-in latches and the ``spi_sck`` chain head
      - none, one core period from the pad
      - 
-     - +2.461 / not checked
-     - +0.722 / not checked
+     - +2.446 / not checked
+     - +0.707 / not checked
      - ``sym_data[0]``
    * - ``out_ready[3:0]``
      - ``out_clk`` rising
      - input 8.0 / 0
-     - +4.163 / +1.494
-     - +0.685 / +1.494
-     - ``out_ready[0]``, ``out_ready[2]``
+     - +4.151 / +1.276
+     - +0.673 / +1.276
+     - ``out_ready[3]``, ``out_ready[1]``
    * - ``out_data[15:0]``, ``out_valid``, ``out_sof``, ``out_err``,
        ``out_stream[1:0]``
      - ``out_clk`` rising
      - output 7.0 / 0
-     - +7.510 / +0.126
-     - +4.032 / +0.126
-     - ``out_valid``, ``out_data[2]``
+     - +7.544 / +0.125
+     - +4.066 / +0.125
+     - ``out_stream[1]``, ``out_data[13]``
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - input 40 / 0
-     - +57.904 / +0.130
-     - +57.904 / +0.130
+     - +57.890 / +0.130
+     - +57.890 / +0.130
      - 
    * - ``spi_cs_n``
      - ``spi_sck`` rising, recovery and removal
      - input 40 / 0
-     - +7.154 / +0.766
-     - +7.154 / +0.766
+     - +6.194 / +1.056
+     - +6.194 / +1.056
      - 
    * - ``spi_miso``
      - ``spi_sck``, launched on the falling edge
      - output 40 / 0
-     - +2.402 / +52.418
-     - +2.402 / +52.418
+     - +2.466 / +52.404
+     - +2.466 / +52.404
      - 
    * - ``rst_n``
      - none, one core period to each reset input
      - 
-     - +6.284 / not checked
-     - +4.545 / not checked
+     - +6.285 / not checked
+     - +4.546 / not checked
      - recovery of the SPI registers
    * - ``test_mode``, ``scan_en``
      - held low
@@ -568,10 +579,11 @@ The scan inputs share ``sym_data[15:0]``. Outside test mode ``scan_en``
 deselects the scan data pins, and these paths are held to one core period
 only so that they are bounded; 14 of them end at a scan-in latch (see Scan
 chains). The worst functional setup slack on a port is that of the
-``out_ready`` captures at the fast grade, +0.685 ns. Inside the core the
-worst functional setup slack is bank 7's read data, +2.074 ns at the
-standard grade and +0.335 ns at the fast grade, and the worst functional
-hold is +0.126 ns (``out_data[2]``, fast corner) at both grades.
+``out_ready`` captures at the fast grade, +0.673 ns. Inside the core the
+worst functional setup slack is bank 1's read data, +2.197 ns at the
+standard grade and +0.458 ns at the fast grade, and the worst functional
+hold is +0.121 ns (``out_sof`` register from the arbiter, fast corner) at
+both grades.
 
 In scan shift every port has 10 ns each way against the pad clock of its
 interface (``sym_clk`` for the west inputs, ``core_clk`` for ``scan_en`` and
@@ -580,11 +592,40 @@ high. The shift mode is the same at both grades, and both runs give the same
 figures. The scan inputs reach the scan-in latches while they are open, so
 the timer shows those latch inputs with zero setup slack and checks the time
 that they borrow on the step to the chain head. Apart from them the worst
-setup slack is +2.402 ns (``spi_miso``, slow), and ``scan_en`` into the
-``spi_sck`` chain has +4.030 ns. The worst hold slack is +0.127 ns (bank 5's
-BIST address input, fast), and ``scan_en`` keeps +0.135 ns for the tester's
-minimum input delay of 0 ns. ``out_ready`` is blocked in test mode and has no
-timed path in shift.
+setup slack is +2.466 ns (``spi_miso``, slow), and ``scan_en`` into the
+``spi_sck`` chain has +4.591 ns. The worst hold slack is +0.108 ns, on the
+write pointer's path from ``sym_clk`` into its first synchronizer stage on
+``core_clk`` at the fast corner, and ``scan_en`` keeps +0.241 ns for the
+tester's minimum input delay of 0 ns. ``out_ready`` is blocked in test mode
+and has no timed path in shift.
+
+The paths between the clock domains are timed in shift with the three clock
+pads in phase, so any skew between the tester's clock pins comes off their
+hold slack.
+
+.. list-table:: Paths between the clock domains in scan shift (``make shift-crossings``, fast corner)
+   :header-rows: 1
+
+   * - from, to
+     - ends
+     - worst hold (ns)
+     - worst end
+   * - ``sym_clk``, ``core_clk``
+     - 28
+     - +0.108
+     - write pointer synchronizer, first stage
+   * - ``spi_sck``, ``core_clk``
+     - 30
+     - +0.110
+     - ``access_data[2]`` of the register file
+   * - ``core_clk``, ``sym_clk``
+     - 6
+     - +0.740
+     - read pointer synchronizer, first stage
+   * - ``core_clk``, ``spi_sck``
+     - 33
+     - +0.735
+     - ``u_done_sync`` first stage in the SPI target
 
 Ready capture
 ~~~~~~~~~~~~~
@@ -594,13 +635,15 @@ captured at the next edge of ``core_clk_div2``. Each ready pad is gated with
 ``test_mode`` (``out_ready`` and not ``test_mode``) ahead of a capture
 register, ``ready_capture`` in ``u_core.u_out_port``, and ``ready_q`` behind
 it is clocked in step with the other east registers. Each ``ready_capture``
-register takes its clock through two ``sg13g2_dlygate4sd3_1``, inserted after
-the clock tree by ``flow/clock_tree.tcl`` (``FLW-0936`` in the clock-tree
-log), which clock it about 1.09 ns (slow) and 0.52 ns (fast) late and give
-the port its setup. Sign-off lists these four registers as clocked apart, so
-they are not held to the mean arrival in the port skew check. The pad paths
-carry no delay cells. Releases 1.0 to 1.2 had four ``sg13g2_dlygate4sd3_1``
-and an ``sg13g2_buf_1`` at each ``out_ready`` pad for hold in scan shift.
+register takes its clock through ``sg13g2_dlygate4sd3_1`` cells, inserted
+after the clock tree by ``flow/clock_tree.tcl`` (``FLW-0936`` in the
+clock-tree log): three for ``ready_capture[0]`` to ``[2]`` and two for
+``ready_capture[3]`` in this layout. Each cell clocks the register about
+0.54 ns (slow) and 0.23 ns (fast) later, which gives the port its setup.
+Sign-off lists these four registers as clocked apart, so they are not held
+to the mean arrival in the port skew check. The pad paths carry no delay
+cells. Releases 1.0 to 1.2 had four ``sg13g2_dlygate4sd3_1`` and an
+``sg13g2_buf_1`` at each ``out_ready`` pad for hold in scan shift.
 
 The extra stage adds one ``out_clk`` cycle to the reaction to ``out_ready``,
 inside the stop rule's N = 3, and nothing to the tag word.
@@ -611,8 +654,11 @@ Tag latency
 A frame's tag word must leave the east pads within 22 core cycles of its
 header's last symbol entering, with the stream idle and ready. The latency
 check adds the bench's worst tag latency at the RTL pads to the worst
-clock-to-pad delay of the east port at the slow corner (``out_valid``
-against ``out_clk``), both at the grade's core period.
+clock-to-pad delay of the five east outputs against ``out_clk`` at the slow
+corner (``out_stream[1]`` in this layout), both at the grade's core period.
+Each symbol word is sampled straight into its FIFO entry at the pads, so the
+bench's figure is one ``sym_clk`` period shorter than in release 2.2 and
+before.
 
 .. list-table:: Tag latency (latency check of the runs ``chakwal`` and ``chakwal_fast``)
    :header-rows: 1
@@ -621,20 +667,20 @@ against ``out_clk``), both at the grade's core period.
      - standard grade, 8.695 ns
      - fast grade, 6.956 ns
    * - bench, at the RTL pads
-     - 18.300 cycles (159.119 ns)
-     - 18.840 cycles (131.051 ns)
+     - 17.150 cycles (149.119 ns)
+     - 17.430 cycles (121.243 ns)
    * - clock to pad
-     - 1.247 cycles (10.843 ns)
-     - 1.559 cycles (10.843 ns)
+     - 1.231 cycles (10.706 ns)
+     - 1.539 cycles (10.706 ns)
    * - total
-     - 19.547 cycles (169.961 ns)
-     - 20.399 cycles (141.894 ns)
+     - 18.381 cycles (159.825 ns)
+     - 18.969 cycles (131.949 ns)
    * - limit
      - 22 cycles (191.290 ns)
      - 22 cycles (153.032 ns)
    * - margin
-     - 2.453 cycles
-     - 1.601 cycles
+     - 3.619 cycles
+     - 3.031 cycles
 
 Scan chains
 -----------
@@ -679,12 +725,12 @@ window.
      - ``out_data[2]`` (9)
    * - 3
      - ``core_clk``
-     - 391
+     - 392
      - ``sym_data[3]`` (4)
      - ``out_data[3]`` (10)
    * - 4
      - ``core_clk``
-     - 392
+     - 391
      - ``sym_data[4]`` (5)
      - ``out_data[4]`` (11)
    * - 5
@@ -694,7 +740,7 @@ window.
      - ``out_data[5]`` (12)
    * - 6
      - ``core_clk``
-     - 391
+     - 392
      - ``sym_data[6]`` (9)
      - ``out_data[6]`` (13)
    * - 7
@@ -704,17 +750,17 @@ window.
      - ``out_data[7]`` (14)
    * - 8
      - ``sym_clk``
-     - 233
+     - 208
      - ``sym_data[8]`` (11)
      - ``out_data[8]`` (18)
    * - 9
      - ``core_clk``
-     - 392
+     - 391
      - ``sym_data[9]`` (12)
      - ``out_data[9]`` (19)
    * - 10
      - ``core_clk``
-     - 391
+     - 392
      - ``sym_data[10]`` (13)
      - ``out_data[10]`` (20)
    * - 11
@@ -724,12 +770,12 @@ window.
      - ``out_data[11]`` (21)
    * - 12
      - ``core_clk``
-     - 392
+     - 391
      - ``sym_data[12]`` (19)
      - ``out_data[12]`` (22)
    * - 13
      - ``core_clk``
-     - 391
+     - 392
      - ``sym_data[13]`` (20)
      - ``out_data[13]`` (23)
    * - 14
@@ -743,7 +789,7 @@ window.
      - ``sym_data[15]`` (22)
      - ``out_data[15]`` (25)
 
-The chains hold 5,822 flops, 34 of them spare flops. The SRAMs are not in
+The chains hold 5,798 flops, 34 of them spare flops. The SRAMs are not in
 the chains and are tested by BIST. The ``ready_capture`` and ``ready_q``
 registers are in the chains, but scan capture does not observe the four
 ``out_ready`` pad inputs, which test mode blocks. Their stuck-at faults are
@@ -758,7 +804,9 @@ Test mode
 2. Hold ``rst_n`` high through shift and capture. In test mode every reset
    comes from ``rst_n``, and ``spi_cs_n`` has no effect.
 3. Drive ``core_clk``, ``sym_clk`` and ``spi_sck`` with the same 25 MHz
-   tester clock, in phase. ``out_clk`` then follows ``core_clk``.
+   tester clock, in phase. ``out_clk`` then follows ``core_clk``. The hold
+   of the paths between the three domains is timed for clock edges that
+   coincide at the pads (Port budgets).
 4. Set ``scan_en`` high and shift 392 cycles to load the longest chain.
    Inputs must settle within 10 ns of the rising edge, and the scan outputs
    are strobed in the last 10 ns before the next rising edge.
@@ -771,7 +819,7 @@ so scan covers static faults only. The clock gates are open while
 ``test_mode`` is high, ``out_ready`` is not observed and every stream counts
 as stopped. No pattern set is delivered. The scan shift simulation proves
 only that every chain shifts (runs ``chakwal`` and ``chakwal_fast``, 16
-chains, 539 output bits as shifted in).
+chains, 538 output bits as shifted in).
 
 Memory BIST
 -----------
@@ -828,12 +876,12 @@ Spare cells
 -----------
 
 The layout carries 391 spare cells for later metal-only changes, about 2% of
-the 19,952 logic cells. They form 17 clusters, each with the same kit of 23
+the 19,931 logic cells. They form 17 clusters, each with the same kit of 23
 cells, spread over the standard-cell area in proportion to the logic around
 them. The flow adds them after global placement, before the scan chains are
 stitched, and detailed placement legalizes them with the other cells. None
-of them is in use in release 2.0. The replay flag, which release 1.2 made
-from nine spares, is part of the RTL from which this layout is built.
+of them is in use. The replay flag, which release 1.2 made from nine
+spares, is part of the RTL from which this layout is built.
 
 Placement
 ~~~~~~~~~
@@ -860,33 +908,33 @@ there only when its logic lies there.
    * - ``west``
      - west of the bank column: symbol capture and FIFO, correlator, sync
        state machine, aligner and router
-     - 14,831
+     - 14,924
      - 12
-     - (682, 682), (515, 708), (491, 863), (730, 887), (650, 1004),
-       (719, 1004), (621, 1449), (712, 1857), (557, 2323), (634, 2321),
-       (537, 2466), (662, 2667)
+     - (674, 765), (506, 822), (697, 900), (466, 991), (683, 1001),
+       (699, 1340), (671, 1553), (640, 1816), (585, 2322), (697, 2445),
+       (472, 2493), (627, 2721)
    * - ``control``
      - 50 um bins of the west field in which most registers belong to the
        SPI, the register file or the reset synchronizers
-     - 1,503
+     - 1,456
      - 1
-     - (583, 1741)
+     - (544, 1861)
    * - ``channel``
      - the width of the bank column: the channels with the bank write and
        read capture logic
-     - 3,520
+     - 3,632
      - 3
-     - (1240, 1155), (1248, 1660), (1232, 2175)
+     - (1237, 1154), (1247, 1669), (1230, 2172)
    * - ``east``
      - east of the bank column: arbiter, read mux and east port
-     - 1,923
+     - 1,976
      - 1
-     - (1751, 1513)
+     - (1749, 1672)
 
 Clusters are numbered from south to north within their region, and a
 cluster's centre is the mean of its 23 cell centres. After legalization each
-cluster spans at most 46.1 x 26.5 um. The nearest spare cell lies 138 um from a
-trunk buffer and 109 um from the trunk wires above the first branching net.
+cluster spans at most 43.2 x 26.5 um. The nearest spare cell lies 210 um from a
+trunk buffer and 203 um from the trunk wires above the first branching net.
 
 Kit and connections
 ~~~~~~~~~~~~~~~~~~~
@@ -1015,7 +1063,8 @@ the section.
      - 142 um, first pad centre at x = 391 um
    * - west and east pad columns
      - as under Pads
-     - the same positions
+     - the same heights, the east column 432 um further west with the die
+       edge
    * - ``BUFFERS`` register
      - 10
      - 6
@@ -1025,6 +1074,9 @@ the section.
    * - ``BIST_RESULT``
      - bits 9 to 0
      - bits 5 to 0
+   * - TopMetal1 straps of the core grid (``CORE_STRAP_PITCH``)
+     - 120 um apart
+     - 60 um apart
    * - hand-off views
      - ``make views``, ``build/views``
      - ``make views PRODUCT=chakwal6``, ``build/views6``
@@ -1082,9 +1134,12 @@ Power, clocks and test
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The supplies, clocks, port budgets, ready capture, tag latency limit, test
-mode and BIST procedure are the parent's. BIST runs March C- on six banks in
-about 5,200 core cycles, as in the parent, since the banks are tested side by
-side.
+mode and BIST procedure are the parent's, but for the core grid's TopMetal1
+straps, which are 60 um apart instead of 120 um. With the parent's pitch a
+Metal1 segment of ``VSS`` in the correlator, which this floorplan places in
+the north field, ran over the current-density limit at the fast grade. BIST
+runs March C- on six banks in about 5,200 core cycles, as in the parent,
+since the banks are tested side by side.
 
 .. list-table:: Figures of Chakwal-FSD-6 at each grade
    :header-rows: 1
@@ -1093,31 +1148,34 @@ side.
      - fast grade (143.75 MHz)
      - standard grade (115 MHz)
    * - core power at the workload, pads aside
-     - 19.77 mW
-     - 17.01 mW
+     - 20.80 mW
+     - 17.77 mW
    * - total power with the 10 pF board loads
-     - 63.62 mW
-     - 55.31 mW
+     - 64.70 mW
+     - 56.10 mW
    * - static IR drop, worst rail
-     - 0.38%
-     - 0.31%
+     - 0.37% (``VDD``)
+     - 0.30% (``VDD``)
    * - current density, worst segment; pad connections
-     - 30.2% of the LEF limit; 1.9%
-     - 25.4%; 1.6%
+     - 28.8% of the LEF limit (Metal1 rail of ``VSS``); 1.6%
+     - 25.1% (Metal1 rail of ``VSS``); 1.4%
    * - tag latency at the pads
-     - 20.33 core cycles
-     - 19.49 core cycles
+     - 18.95 core cycles
+     - 18.36 core cycles
    * - worst functional setup at slow, hold at every corner
-     - +0.718 ns, +0.126 ns
-     - +2.462 ns, +0.126 ns
+     - +0.400 ns (``fifo_data[19]``), +0.117 ns
+     - +2.139 ns, +0.117 ns
+   * - shift mode, worst hold at fast
+     - +0.117 ns (``spi_sck`` to ``core_clk``)
+     - the same
 
-Each bank is clocked from ``clknet_2_0_0``, two tree levels above the one
-that hold alone needs, 1.07 ns (bank 0) to 1.61 ns (bank 5) ahead of the
-registers at the slow corner on placement estimates. The ready capture
+Each bank is clocked from ``clknet_2_0_0__00407_``, two tree levels above
+the one that hold alone needs, 0.968 ns (bank 0) to 1.448 ns (bank 5) ahead
+of the registers at the slow corner on placement estimates. The ready capture
 registers take their clock through two or three delay cells.
 
-The scan chains are 16, as in the parent, over 5,185 flops (107 to 347 a
-chain). The chain description is
+The scan chains are 16, as in the parent, over 5,161 flops (107 to 347 a
+chain), so a scan load takes 347 shift cycles. The chain description is
 ``build/flow6/results/ihp-sg13g2/chakwal/base/scan_chains.txt``, in the same
 format.
 
@@ -1125,7 +1183,7 @@ Spare cells of Chakwal-FSD-6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative carries 345 spare cells, 15 clusters of the parent's 23-cell
-kit, about 2% of its 17,950 logic cells. Its column leaves full-width logic
+kit, about 2% of its 17,845 logic cells. Its column leaves full-width logic
 fields north and south, which count as regions of their own, and only a band
 80 um either side of the ``core_clk`` pad is kept clear for the trunk, which
 drops from the pad straight into the north field.
@@ -1140,41 +1198,42 @@ drops from the pad straight into the north field.
    * - ``north``
      - north of the column: symbol capture, FIFO, correlator, sync
      - 5
-     - (1328, 2525), (718, 2545), (485, 2701), (636, 2757), (718, 2757)
+     - (1288, 2511), (719, 2574), (471, 2654), (614, 2765), (721, 2795)
    * - ``south``
      - south of the column: the router's VCID tables
      - 3
-     - (603, 507), (855, 669), (528, 753)
+     - (573, 519), (856, 660), (531, 762)
    * - ``west``
      - the strip west of the column
      - 2
-     - (446, 1000), (451, 1732)
+     - (454, 1001), (451, 1963)
    * - ``control``
      - bins of the west strip led by SPI, register file and reset registers
      - 1
-     - (418, 1864)
+     - (411, 1778)
    * - ``channel``
      - the width of the column between its ends: the channels
      - 2
-     - (863, 1643), (938, 2167)
+     - (867, 1153), (890, 2150)
    * - ``east``
      - the strip east of the column: arbiter, read mux and east port
      - 2
-     - (1363, 1595), (1364, 2179)
+     - (1365, 1634), (1364, 2194)
 
 Runs behind the derivative's figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's layout has the DEF sha256 ``7fd3b10b09cb``. The release
-run ``release_2_1``, ``make signoff-products SIGNOFF_FLAGS=--release`` in a
-clean clone of commit ``007f5ce``, built that layout and gave SIGNOFF PASS
-under the release bars in ``chakwal6_fast`` and ``chakwal6``, 30 checks
-each, with every own check passing (``runs/release_2_1.rst``). The figures in
-this section come from it. The working tree's ``--record`` runs of the same
-layout gave the same figures (``runs/derivative_six.rst``), and the excerpts
-in ``runs/handoff6/fast`` and ``runs/handoff6/standard`` come from the
-release run. Pad positions and the spare clusters are read from the
-layout's DEF, and the bank clock leads from its clock-tree log.
+The derivative's layout has the DEF sha256 ``2617393c3031``
+(``build/chakwal6/final.def``), built with the hold ECO's margin at 0.16 ns
+(``ECO_HOLD_MARGIN``). ``make signoff PRODUCT=chakwal6 SIGNOFF_FLAGS=--record``
+in the working tree at commit ``e3b8a98`` judged it in ``chakwal6_fast`` and
+``chakwal6`` and gave SIGNOFF PASS with 29 checks in each configuration
+(1,305 s and 1,279 s of sign-off), with every own check passing. No release
+run of this layout has been made. The figures in this section come from
+these runs. The layout of releases 2.1 and 2.2 (DEF ``7fd3b10b09cb``,
+release run ``release_2_1``) differs from this one. Pad positions and the
+spare clusters are read from the layout's DEF, and the bank clock leads from
+its clock-tree log in ``build/flow6``.
 
 Deep-buffer derivative
 ----------------------
@@ -1220,8 +1279,8 @@ Everything in these notes holds for it except what this section gives.
      - 5,127 core cycles
      - 10,247 core cycles
    * - power at the workload, fast grade, pads included
-     - 65.46 mW, 21.50 mW in the core
-     - 65.89 mW, 21.79 mW in the core
+     - 64.95 mW, 20.93 mW in the core
+     - 65.50 mW, 21.37 mW in the core
    * - layout
      - ``make final``, ``build/chakwal``
      - ``make final PRODUCT=chakwal8d``, ``build/chakwal8d``
@@ -1266,24 +1325,71 @@ and ``make views PRODUCT=chakwal8d`` writes the views into
 ``build/views8d`` under the same file names and with the same recipe as the
 parent's. The scan chain description is
 ``build/flow8d/results/ihp-sg13g2/chakwal/base/scan_chains.txt``, in the same
-format, for 16 chains of 107 to 393 flops.
+format, for 16 chains of 107 to 393 flops, so a scan load takes 393 shift
+cycles.
 
 The supplies, clocks, port budgets, tag latency limit and test mode are the
 parent's. Each bank is clocked from the end of the ``core_clk`` trunk, ahead
 of its input registers, and its read capture registers are clocked late
 (Chakwal-FSD specification, Deep-buffer derivative). A model of the chip
 that takes the bank clocks in step with the registers misses the bank
-reads at the fast grade and hold at the bank inputs. The layout carries 18 spare clusters of the parent's kit, 414 cells,
-which the floorplan check counts by type and region.
+reads at the fast grade and hold at the bank inputs. The layout carries 18
+spare clusters of the parent's kit, 414 cells, which the floorplan check
+counts by type and region.
+
+Runs behind the deep-buffer figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's layout has the DEF sha256 ``656a303e2889``
+(``build/chakwal8d/final.def``). ``make signoff PRODUCT=chakwal8d
+SIGNOFF_FLAGS=--record`` in the working tree at commit ``87ed21e`` judged
+it in ``chakwal8d_fast`` and ``chakwal8d`` and gave SIGNOFF PASS with 29
+checks in each configuration (1,962 s and 1,944 s of sign-off), with every
+own check passing. No release run of this layout has been made. The figures
+in this section come from these runs, and the excerpts in
+``runs/handoff8d/fast`` and ``runs/handoff8d/standard`` as well. The layout
+of release 2.2 (DEF ``61d436209217``, release run ``release_2_2b``) differs
+from this one. Pad positions and the spare clusters are read from the
+layout's DEF, and the shift mode's paths between the clock domains come
+from ``make shift-crossings`` on the same layout.
+
+.. list-table:: Figures of Chakwal-FSD-8D at each grade (runs ``chakwal8d_fast`` and ``chakwal8d``)
+   :header-rows: 1
+
+   * - figure
+     - fast grade (143.75 MHz)
+     - standard grade (115 MHz)
+   * - core power at the workload, pads aside
+     - 21.37 mW
+     - 18.32 mW
+   * - total power with the 10 pF board loads
+     - 65.50 mW
+     - 56.80 mW
+   * - static IR drop, worst rail
+     - 0.38% (``VDD``)
+     - 0.34% (``VDD``)
+   * - current density, worst segment; pad connections
+     - 22.8% of the LEF limit (Metal1 rail of ``VDD``); 2.1%
+     - 19.2% (Metal1 rail of ``VSS``); 1.8%
+   * - tag latency at the pads
+     - 19.00 core cycles
+     - 18.40 core cycles
+   * - worst functional setup at slow, hold at every corner
+     - +0.342 ns (``fifo_data[16]``), +0.108 ns
+     - +2.081 ns, +0.108 ns
+   * - shift mode, worst hold between the clock domains at fast
+     - +0.113 ns (``spi_sck`` to ``core_clk``), +0.121 ns (``sym_clk`` to
+       ``core_clk``)
+     - the same
 
 Runs behind the figures
 -----------------------
 
-Release 2.0 is one new layout, built from the RTL with the replay flag and
-the registered BIST compare, against the fast grade's constraints. Its DEF
-(``build/chakwal/final.def``) has the sha256 ``2be99dd38667``. The release
-2.0 sign-off runs below judge that layout and its GDS, one at each grade,
-and every figure above comes from them unless another source is named.
+The layout is built from the RTL with the mends of the design review's rows
+RF-1 to RF-4, against the fast grade's constraints. Its DEF
+(``build/chakwal/final.def``) has the sha256 ``b71445b28b49``. The sign-off
+runs below judge that layout and its GDS, one at each grade, and every
+figure above comes from them unless another source is named.
 
 .. list-table::
    :header-rows: 1
@@ -1294,24 +1400,26 @@ and every figure above comes from them unless another source is named.
    * - ``chakwal_fast``
      - sign-off of configuration ``chakwal_fast`` (fast grade, 6.956 ns) on
        the layout, then the project's own checks at that grade
-     - SIGNOFF PASS with 29 checks, own checks passed, 1,752 s of sign-off
+     - SIGNOFF PASS with 29 checks, own checks passed, 1,403 s of sign-off
    * - ``chakwal``
      - sign-off of configuration ``chakwal`` (standard grade, 8.695 ns) on
        the same layout, then the project's own checks at that grade
-     - SIGNOFF PASS with 29 checks, own checks passed, 2,872 s of sign-off
+     - SIGNOFF PASS with 29 checks, own checks passed, 1,392 s of sign-off
 
-Both runs were made in the working tree without the release bars. The
-release run ``release_2_0``, ``make signoff SIGNOFF_FLAGS=--release`` in a
-clean clone of commit ``4ed25d0``, rebuilt the same layout (DEF
-``2be99dd38667``) and gave the same verdicts, SIGNOFF PASS with 29 checks in
-each configuration and every own check passing, and the same figures. The
-excerpts in ``runs/handoff/fast`` and ``runs/handoff/standard`` come from
-that run. Release 2.1's run ``release_2_1``, at commit ``007f5ce``, rebuilt
-the same layout and signed it off again with the release bars in both
-configurations, with the same figures, and its excerpts equal release
-2.0's file for file.
-Pad and bond pad positions, pins, the spare cells and the
-decoupling figures are read from the layout's ``build/chakwal/final.def``, the
-bank clock leads and the number of the ready capture's clock delay cells
-from the clock-tree log of the same layout, and the placed cells per spare
-region from its placement log.
+Both runs come from ``make signoff SIGNOFF_FLAGS=--record`` in the working
+tree at commit ``87ed21e``, without the release bars. Every own check passed
+in both configurations: current density, clock trunk, tag latency,
+utilization, floorplan and spares, four-state, BIST fault and scan shift. No
+release run of this layout has been made. The excerpts in
+``runs/handoff/fast`` and ``runs/handoff/standard`` come from these two runs.
+The released layout of releases 2.0 and 2.1 (DEF ``2be99dd38667``) differs
+from this one, and its figures are those of its release runs
+(``runs/release_2_0.rst``, ``runs/release_2_1.rst``).
+
+Pad and bond pad positions, pins, the spare cells and the decoupling figures
+are read from the layout's ``build/chakwal/final.def``, the bank clock leads
+and the number of the ready capture's clock delay cells from the clock-tree
+log of the same layout in ``build/flow``, and the placed cells per spare
+region from its placement log. The paths between the clock domains in scan
+shift come from ``make shift-crossings`` on the same layout
+(``build/reports/chakwal/shift_crossings.txt``).

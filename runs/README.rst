@@ -562,3 +562,57 @@ pushed; the last one's sources landed as ``f4469a3`` to ``f3861d2``
      -
      -
      -
+   * - ``rtl_faults``, Chakwal-FSD, first layout
+     - ``48cffe9``, working tree
+     - sign-off at both grades (DEF ``6ee0b9881521``): record check failed on the moved bench latency and excepted endpoints; own checks failed, the placement rebuilt under them by an RTL commit
+     -
+     - 0
+     - +0.109
+     - 0
+     - 0
+     -
+   * - ``rtl_faults``, Chakwal-FSD
+     - ``87ed21e``, working tree
+     - ``make signoff SIGNOFF_FLAGS=--record`` (DEF ``b71445b28b49``): ``SIGNOFF PASS`` in ``chakwal_fast`` and ``chakwal``, 29 checks each; own checks pass
+     - +0.458 at 143.75 MHz, +2.197 at 115 MHz
+     - 0
+     - +0.108 (shift, fast)
+     - 0
+     - 0
+     - 602,299
+   * - ``rtl_faults``, Chakwal-FSD-8D
+     - ``87ed21e``, working tree
+     - ``make signoff PRODUCT=chakwal8d SIGNOFF_FLAGS=--record`` (DEF ``656a303e2889``): ``SIGNOFF PASS`` in ``chakwal8d_fast`` and ``chakwal8d``, 29 checks each; own checks pass
+     - +0.342 at 143.75 MHz, +2.081 at 115 MHz
+     - 0
+     - +0.108 (func, fast)
+     - 0
+     - 0
+     - 615,782
+   * - ``rtl_faults``, Chakwal-FSD-6, first layout
+     - ``87ed21e``, working tree
+     - ``--record`` sign-off (DEF ``3361c59619c3``): ``SIGNOFF PASS`` at both grades; own current-density check failed at the fast grade, 53.6% against 48%
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - ``rtl_faults``, Chakwal-FSD-6, second layout
+     - ``02e81f9``, working tree
+     - ``--record`` sign-off (DEF ``f12ad0084890``, straps at 60 um): ``SIGNOFF PASS`` at both grades, own checks pass; hold +0.084 ns in shift, under the 0.10 ns target
+     - +0.498 at 143.75 MHz, +2.237 at 115 MHz
+     - 0
+     - +0.084 (shift, fast)
+     - 0
+     - 0
+     -
+   * - ``rtl_faults``, Chakwal-FSD-6
+     - ``e3b8a98``, working tree
+     - ``make signoff PRODUCT=chakwal6 SIGNOFF_FLAGS=--record`` (DEF ``2617393c3031``, ECO margin 0.16 ns): ``SIGNOFF PASS`` in ``chakwal6_fast`` and ``chakwal6``, 29 checks each; own checks pass
+     - +0.400 at 143.75 MHz, +2.139 at 115 MHz
+     - 0
+     - +0.117 (shift, fast)
+     - 0
+     - 0
+     - 537,950

@@ -33,28 +33,60 @@ grades are the parent's; `BUFFERS` reads `18` (frames per buffer
 |---|---|---|
 | ![routed layout of Chakwal-FSD](doc/layout.png) | ![routed layout of Chakwal-FSD-6](doc/layout6.png) | ![routed layout of Chakwal-FSD-8D](doc/layout8d.png) |
 
+The head mends three faults of the RTL and one exception of the shift mode
+that were found after release 2.2 in every product (design review, rows
+RF-1 to RF-4): the idle count over legal `sym_valid` gaps, a frame's last
+word held outside the FIFO by a stopped `sym_clk`, the transmit reset on
+the east registers' own edge, and hold between the in-phase clock pads in
+scan shift. Each product was laid out again and signed off with `make
+signoff SIGNOFF_FLAGS=--record` in both configurations: **SIGNOFF PASS** in
+all six, 29 checks each, with the own checks passing (`runs/rtl_faults.rst`).
+The first table below gives those figures. These runs were made in the
+working tree and without the release bars; no release run has been made of
+the new layouts yet. All three dies carry seal ring and fill, 60 signal
+pads and ten supply pairs.
+
 Release 2.2 is commit `8e5e639`. Its release run for Chakwal-FSD-8D,
 `release_2_2b` in a clean clone beside the locked files, gave **SIGNOFF
-PASS** under the release bars in `chakwal8d_fast` and `chakwal8d`, 30 checks
-each with the lock and the record, and the own checks passed at both grades
-(`runs/release_2_2.rst`). The derivative's layout has the DEF
-`61d436209217`. The first release commit, `1a5fda4`, had passed sign-off
-with an own check that could not judge two supply pads and a core power
-over its target; both are closed. The released products' second release run
-at `8e5e639` was stopped when the machine ran out of memory and is still to
-be made. Their RTL synthesizes to release 2.1's netlists byte for byte,
-and in that stopped run Chakwal-FSD rebuilt to release 2.0's DEF
-`2be99dd38667`; Chakwal-FSD-6's `make final` gives `7fd3b10b09cb` at the
-head, so their layouts and the figures below are those of release 2.1's
-run. All three dies carry seal ring and fill, 60 signal pads and
-ten supply pairs. Earlier releases rebuild from their own commits with
-`make final` in a clean clone, to the DEF of their release runs: release 2.1
-at `007f5ce` (`7fd3b10b09cb` and `2be99dd38667`), release 2.0 at `4ed25d0`
+PASS** under the release bars in `chakwal8d_fast` and `chakwal8d`
+(`runs/release_2_2.rst`), on the layout with the DEF `61d436209217`. The
+released products' second release run at that commit was stopped when the
+machine ran out of memory and was not made again; at that commit their
+layouts were release 2.1's. The release tables below are those of their
+releases, whose layouts differ from the head's. Earlier releases rebuild
+from their own commits with `make final` in a clean clone, to the DEF of
+their release runs: release 2.2 at `8e5e639` (`61d436209217`, and
+`2be99dd38667` and `7fd3b10b09cb` for the released two), release 2.1 at
+`007f5ce` (`7fd3b10b09cb` and `2be99dd38667`), release 2.0 at `4ed25d0`
 (DEF `2be99dd38667`), release 1.2's base at `b42af13` (`6bb01def23f6`) and
 its metal-only ECO at `d7377ea` (`1a9db702b15e`), release 1.1 at `a36b68f`
 and release 1.0 at `db77c81`.
 
 ## Targets and results
+
+### All three products at the head
+
+The figures come from the `--record` sign-off runs of the head's layouts,
+each grade followed by the own checks (`runs/rtl_faults.rst`): sign-off
+in the working tree at `87ed21e` for Chakwal-FSD and Chakwal-FSD-8D and at
+`e3b8a98` for Chakwal-FSD-6, whose grid and hold ECO margin changed after
+its first runs missed the current-density limit and the hold target. Slack is at the slow corner, hold at every
+corner, both in both modes.
+
+| target | specification | Chakwal-FSD, fast grade | Chakwal-FSD, 115 MHz | Chakwal-FSD-6, fast grade | Chakwal-FSD-6, 115 MHz | Chakwal-FSD-8D, fast grade | Chakwal-FSD-8D, 115 MHz |
+|---|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS in both configurations, own checks passing, one GDS | PASS (29 checks), own checks pass | PASS (29), own checks pass | PASS (29), own checks pass | PASS (29), own checks pass | PASS (29), own checks pass | PASS (29), own checks pass |
+| setup at slow, `core_clk` registers and ports | at least +0.10 ns at 143.75 MHz | +0.458 ns (bank 1 read data) | +2.197 ns | +0.400 ns (`fifo_data`) | +2.139 ns | +0.342 ns (`fifo_data`) | +2.081 ns |
+| hold, both modes, every corner | at least +0.10 ns | +0.108 ns (shift) | +0.108 ns | +0.117 ns (shift) | +0.117 ns | +0.108 ns (func) | +0.108 ns |
+| tag latency at the pads | at most 22 core cycles | 18.97 cycles (17.43 in the bench) | 18.38 (17.15) | 18.95 (17.43) | 18.36 (17.14) | 19.00 (17.43) | 18.40 (17.14) |
+| throughput | 800 Mbps | 800.0 Mbps | 800.0 | 800.0 | 800.0 | 800.0 | 800.0 |
+| core power at the workload | 22.3 mW fast, 19.5 mW at 115 MHz | 20.93 mW | 17.90 mW | 20.80 mW | 17.77 mW | 21.37 mW | 18.32 mW |
+| IR drop, each rail | at most 1.6% | 0.36% | 0.30% | 0.37% | 0.30% | 0.38% | 0.34% |
+| current density, pads included | at most 48% | 35.2%; pads 1.8% | 28.5%; pads 1.5% | 28.8%; pads 1.6% | 25.1%; pads 1.4% | 22.8%; pads 2.1% | 19.2%; pads 1.8% |
+| DRC and LVS | no violation, no waiver | 0, LVS clean | the same GDS | 0, LVS clean | the same GDS | 0, LVS clean | the same GDS |
+| mutants, coverage of the own bench | no worse than 29/30, 19/20; 99.8% / 98.5% | 29/30, 19/20; 99.8% / 98.5% | | 29/30, 18/20; 99.8% / 98.5% | | 29/30, 19/20; 99.8% / 98.5% | |
+| logic cells, hold ECO cells | as released | 19,931 (5,766 registers); 633 | | 17,845 (5,133 registers); 759 | | 20,348 (5,775 registers); 594 | |
+| layout | | DEF `b71445b28b49` | | DEF `2617393c3031` | | DEF `656a303e2889` | |
 
 ### Chakwal-FSD-8D, release 2.2
 
@@ -178,6 +210,64 @@ netlist but the ten SRAMs and the twenty supply pads. The routed layout holds
 29,346 placed cells, the 391 spares among them, and the hold ECO added 347
 delay cells, none on the `out_ready` pads.
 
+## After release 2.2
+
+Closed at the head (design review, rows RF-1 to RF-4; `runs/rtl_faults.rst`):
+
+- The idle count restarts on every octet that the aligner delivers to the
+  router, so legal `sym_valid` gaps no longer add up within a bank word and
+  a frame is never filled between its last word and its last bank write.
+- The FIFO entries are the pad registers: each word is sampled into its
+  entry and counted at the same `sym_clk` edge, so a clock that stops right
+  after a frame's last word leaves the frame whole. The tag latency in the
+  bench falls by one `sym_clk` period, to 17.15 and 17.43 cycles.
+- The east registers take the transmit reset from a copy that changes only
+  on core edges that are not their own, and the RTL assertion
+  `east_inputs_stable` checks that no core input of theirs changes on their
+  edge. A word launched at the edge at which the reset takes effect is sent
+  and counted (Interface, Transmit reset).
+- The shift mode times the paths between the clock pads, which the tester
+  drives in phase, for setup and hold, and the hold ECO repairs them: at
+  the fast corner the paths into `core_clk` registers hold +0.108 ns from
+  `sym_clk` and +0.110 ns from `spi_sck` on Chakwal-FSD, +0.121 and
+  +0.117 ns on Chakwal-FSD-6 and +0.121 and +0.113 ns on Chakwal-FSD-8D
+  (`make shift-crossings`).
+- The bench's `rx` and `tx` runs hold a case for each fault, which fails on
+  release 2.2's RTL; `make bench-counts` passes 144 of 144 runs, and the
+  sign-off bench runs in 23 to 33 s, inside the 40 s of the design files.
+- The clock-tree hook joins the clock mux to the divider again where
+  placement had buffered the net, which stopped Chakwal-FSD-8D's first new
+  layout.
+- Chakwal-FSD-6's TopMetal1 straps are 60 um apart instead of 120 um, since
+  its first new layout put 53.6% of the current-density limit on a Metal1
+  rail in the correlator (`CORE_STRAP_PITCH`), and its hold ECO margin is
+  0.16 ns, since sign-off read its shift-mode cross-domain paths 0.046 ns
+  lower than the ECO did and its second layout held only +0.084 ns there.
+
+Open, weak or not run at the head:
+
+- No release run (`--release`, clean clone beside the locked files) was
+  made of the new layouts, and the kit's extra DRC rules and the strict
+  antenna deck were not run on them.
+- The shift mode's hold cells on the FIFO words lengthen the core path
+  from the read pointer through the FIFO mux: in Chakwal-FSD-8D and
+  Chakwal-FSD-6 it is the worst setup path at the fast grade, +0.342 ns and
+  +0.400 ns at `fifo_data`.
+- The own bench catches 19 of 20 control mutants in Chakwal-FSD and
+  Chakwal-FSD-8D and 18 of 20 in Chakwal-FSD-6 (with the extra BIST bench,
+  20 of 20 and 19 of 20); the bars are 14 of 20, and the survivors were not
+  studied.
+- The GDS files of Chakwal-FSD and Chakwal-FSD-8D were written again after
+  their sign-off when the grid setting was added: the DEFs and sizes are
+  the same, but the GDS headers carry the time of writing, so their sha256
+  differs from what sign-off read.
+- Chakwal-FSD's worst Metal1 rail is at 35.2% of the limit at the fast
+  grade, against 26.6% in release 2.0, on its 120 um strap pitch.
+- The bench's transmit-reset sweep finds its edges from the ports alone
+  and accepts either outcome at the reset's own edge as long as the
+  counters agree with the port; the RTL assertion, not the sweep, tells
+  the two update orders apart.
+
 ## Release 2.2
 
 Closed in release 2.2 (specification, Deep-buffer derivative; review rows
@@ -193,8 +283,9 @@ DD-1 to DD-5; `runs/derivative_deep.rst`, `runs/bench_counts.rst`):
   the slot range guards, which now also hold at a power-of-two slot count.
   Eight buffers of four frames are therefore supported as well. `BUFFERS`
   gives the frames per buffer in [5:4], zero in the four-frame products.
-  The released products synthesize to release 2.1's netlists byte for byte,
-  and the equivalence checker proves the head's RTL equal to them.
+  At release 2.2 the released products synthesized to release 2.1's
+  netlists byte for byte, and the equivalence checker proved that RTL equal
+  to them.
 - The bench, model and BIST fault check take every frames-per-buffer
   figure from the package or `BUFFERS`. `make bench-counts` runs the bench
   at counts 6 to 10 of four frames and at eight deep buffers, each at both
@@ -219,7 +310,7 @@ DD-1 to DD-5; `runs/derivative_deep.rst`, `runs/bench_counts.rst`):
 - The divider drives the clock mux alone, which took the worst setup at
   the fast grade from -0.217 ns to +0.219 ns, and the hold ECO holds the
   bank inputs to a margin of their own.
-- `make final` of Chakwal-FSD and Chakwal-FSD-6 at the head gives their
+- `make final` of Chakwal-FSD and Chakwal-FSD-6 at release 2.2 gave their
   release DEFs, `2be99dd38667` and `7fd3b10b09cb`.
 - The kit's extra DRC rules (3 of 3 items, 64 minutes) and the strict
   antenna deck (0 markers in 31 rules) pass on the derivative's layout
@@ -248,8 +339,8 @@ Open, weak or not run in release 2.2:
 
 - The released products' second release run at `8e5e639` was stopped
   when the four sign-off runs at once ran the machine out of memory, and
-  was not made again (`runs/release_2_2.rst`). It is the next step, at the
-  same commit.
+  was not made again (`runs/release_2_2.rst`). The head's layouts replace
+  those layouts.
 - The bench at eight deep buffers simulates about 13% longer than the
   parent's (8,405 against 7,454 us) because four runs fill eight slots, and
   sign-off's bench took 66 to 79 s for it on a loaded machine, against the
@@ -568,6 +659,7 @@ and the step that each runs.
 | `make handoff-excerpts SIGNOFF_NAME=...` | short excerpts of one grade's sign-off and own-check reports |
 | `make bench-counts` | the bench at counts 6 to 10 of four-frame buffers and at eight deep buffers, each at both core periods |
 | `make bank-stages SIGNOFF_NAME=...` | each bank's clock lead, capture lag and the setup and hold of its three stages, on the parasitics of a sign-off run |
+| `make shift-crossings SIGNOFF_NAME=...` | setup and hold of the paths between the clock domains in the shift mode, at slow and fast, on the parasitics of a sign-off run |
 | `make strip-demand` | the tracks that cross each strip beside the banks, and with two columns each channel, at global route |
 
 The build folder is `build/`. CI runs `.ci/run`, which calls `make ci`.
