@@ -656,9 +656,7 @@ header's last symbol entering, with the stream idle and ready. The latency
 check adds the bench's worst tag latency at the RTL pads to the worst
 clock-to-pad delay of the five east outputs against ``out_clk`` at the slow
 corner (``out_stream[1]`` in this layout), both at the grade's core period.
-Each symbol word is sampled straight into its FIFO entry at the pads, so the
-bench's figure is one ``sym_clk`` period shorter than in release 2.2 and
-before.
+Each symbol word is sampled straight into its FIFO entry at the pads.
 
 .. list-table:: Tag latency (latency check of the runs ``chakwal`` and ``chakwal_fast``)
    :header-rows: 1

@@ -301,10 +301,11 @@ When a frame is open and no word of it arrives for ``IDLE_TIMEOUT`` core
 cycles, the fill sequencer completes it as for a receive reset and raises
 ``rx_abort`` for one cycle. ``rx_abort`` acts on the sync state machine,
 aligner and router as a one-cycle receive reset, so the synchronizer returns
-to search. The count restarts on every word read from the symbol FIFO, not
-only on the router's bank writes, which come once in eight words. The reset
-value of 2,048 core cycles (17.8 us) is longer than the longest
-``sym_valid`` gap that the Chakwal-FSD interface allows within a frame.
+to search. The count restarts on every octet that the aligner delivers to
+the router, one per input word, not only on the router's bank writes, which
+come once in eight octets. The reset value of 2,048 core cycles (17.8 us) is
+longer than the longest ``sym_valid`` gap that the Chakwal-FSD interface
+allows within a frame.
 
 Resets during BIST
 ~~~~~~~~~~~~~~~~~~
