@@ -276,7 +276,8 @@ deep, and carries four buses across its width.
      - width and pitch
    * - core ring, ``VSS`` inner and ``VDD`` outer
      - TopMetal1 on the west and east sides, TopMetal2 on the north and south
-     - 15 um, 3 um apart, 4 um outside the core
+     - 15 um, 3 um apart on TopMetal1 and 5 um on TopMetal2, 4 um outside the
+       core
    * - mesh
      - TopMetal1 vertical, TopMetal2 horizontal
      - 10 um, both at a 120 um pitch (the TopMetal1 pitch is

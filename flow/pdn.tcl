@@ -13,8 +13,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring fed from the ten core supply pads
+# The kit spaces TopMetal2 lines wider than 5 um by 5 um over a run of more than 50 um, so the north and
+# south sides of the ring are 5 um apart. TopMetal1 has no such rule and keeps 3 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings {3.0 5.0} \
   -core_offsets 4.0 -connect_to_pads
 
 # rails and top mesh
