@@ -53,3 +53,15 @@ strict-antenna-bad: $(DECKS)/cases/long_metal2.gds $(DECKS)/strict_antenna.drc
 
 kit-antenna-case: $(DECKS)/cases/long_metal2.gds
 	@$(CHECKS_MAKE) strict-antenna $(ANTENNA_CASE) ANTENNA_NAME=kit_case ANTENNA_DECK=$(KIT_DECKS)/antenna.drc
+
+# TopMetal2 supply wires against the kit's wide-line spacing TM2.bR, which neither sign-off's DRC nor the
+# kit's deck as installed reports; a bad case is the layout of a commit before the ring's 5 um spacing
+WIDE_SPACING_ODB ?= $(SIGNOFF_HANDOFF)/final.odb
+
+.PHONY: wide-spacing
+wide-spacing:
+	@test -f $(WIDE_SPACING_ODB) || { echo "wide spacing: CANNOT RUN, no $(WIDE_SPACING_ODB)"; exit 2; }
+	@mkdir -p $(DECKS)
+	ODB_FILE=$(WIDE_SPACING_ODB) openroad -no_init -no_splash -exit scripts/check_wide_spacing.tcl \
+	  > $(DECKS)/wide_spacing.log 2>&1; status=$$?; grep -e '^under' -e '^wide spacing' $(DECKS)/wide_spacing.log; \
+	  grep -q '^wide spacing: PASS' $(DECKS)/wide_spacing.log || { test $$status -ne 0 || status=2; }; exit $$status
