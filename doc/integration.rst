@@ -88,13 +88,11 @@ fails on 24 items. Sign-off extracts its own parasitics at each corner and
 reads the constraints in ``constraints/``, so the models are compared with
 the project's own timing of the same layout and not with sign-off's reports.
 
-The views of Chakwal-FSD and Chakwal-FSD-8D were written by ``make views``
-in the working tree at commit ``02e81f9``, from the databases that the
-sign-off runs under Runs behind the figures judged (layout DEFs
-``b71445b28b49`` and ``656a303e2889``), and ``make check-views`` passed on
-both at all three corners. The views of Chakwal-FSD-6 were written the same
-way at commit ``e3b8a98`` from its layout (DEF ``2617393c3031``), and
-``make check-views`` passed on them too. Views written before commit ``7e209b9``, those of
+The views of all three products were written by ``make views`` in the
+working tree at commit ``f4982df``, from the layouts with the ring's
+TopMetal2 sides 5 um apart (DEFs ``ee6c5172dd01``, ``32a5998c6274`` for
+Chakwal-FSD-6 and ``fc78d47a4ef0`` for Chakwal-FSD-8D), and ``make
+check-views`` passed on each at all three corners. Views written before commit ``7e209b9``, those of
 release 2.0 among them, have no east arcs and no parasitics
 (``runs/handoff_views.rst``).
 
@@ -1222,14 +1220,16 @@ drops from the pad straight into the north field.
 Runs behind the derivative's figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's layout has the DEF sha256 ``2617393c3031``
-(``build/chakwal6/final.def``), built with the hold ECO's margin at 0.16 ns
-(``ECO_HOLD_MARGIN``). ``make signoff PRODUCT=chakwal6 SIGNOFF_FLAGS=--record``
-in the working tree at commit ``e3b8a98`` judged it in ``chakwal6_fast`` and
-``chakwal6`` and gave SIGNOFF PASS with 29 checks in each configuration
-(1,305 s and 1,279 s of sign-off), with every own check passing. No release
-run of this layout has been made. The figures in this section come from
-these runs. The layout of releases 2.1 and 2.2 (DEF ``7fd3b10b09cb``,
+The derivative's layout at the head has the DEF sha256 ``32a5998c6274``
+(``build/chakwal6/final.def``), with the ring's TopMetal2 sides 5 um apart
+and the hold ECO's margin at 0.16 ns (``ECO_HOLD_MARGIN``). It has not been
+signed off. The figures in this section come from the sign-off of its
+previous layout (DEF ``2617393c3031``), whose components and signal nets it
+keeps and whose ring sides were 3 um apart: ``make signoff PRODUCT=chakwal6
+SIGNOFF_FLAGS=--record`` in the working tree at commit ``e3b8a98`` judged
+that layout in ``chakwal6_fast`` and ``chakwal6`` and gave SIGNOFF PASS with
+29 checks in each configuration (1,305 s and 1,279 s of sign-off), with
+every own check passing. No release run of either layout has been made. The layout of releases 2.1 and 2.2 (DEF ``7fd3b10b09cb``,
 release run ``release_2_1``) differs from this one. Pad positions and the
 spare clusters are read from the layout's DEF, and the bank clock leads from
 its clock-tree log in ``build/flow6``.
@@ -1339,18 +1339,19 @@ counts by type and region.
 Runs behind the deep-buffer figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's layout has the DEF sha256 ``656a303e2889``
-(``build/chakwal8d/final.def``). ``make signoff PRODUCT=chakwal8d
-SIGNOFF_FLAGS=--record`` in the working tree at commit ``87ed21e`` judged
-it in ``chakwal8d_fast`` and ``chakwal8d`` and gave SIGNOFF PASS with 29
-checks in each configuration (1,962 s and 1,944 s of sign-off), with every
-own check passing. No release run of this layout has been made. The figures
+The derivative's layout has the DEF sha256 ``fc78d47a4ef0``
+(``build/chakwal8d/final.def``), with the ring's TopMetal2 sides 5 um apart.
+``make signoff PRODUCT=chakwal8d SIGNOFF_FLAGS=--record`` in the working
+tree at commit ``f4982df`` judged it in ``chakwal8d_fast`` and ``chakwal8d``
+and gave SIGNOFF PASS with 29 checks in each configuration (5,043 s and
+5,048 s of sign-off, beside another run), with every own check passing. No release run of this layout has been made. The figures
 in this section come from these runs, and the excerpts in
 ``runs/handoff8d/fast`` and ``runs/handoff8d/standard`` as well. The layout
 of release 2.2 (DEF ``61d436209217``, release run ``release_2_2b``) differs
 from this one. Pad positions and the spare clusters are read from the
 layout's DEF, and the shift mode's paths between the clock domains come
-from ``make shift-crossings`` on the same layout.
+from ``make shift-crossings`` on the layout of commit ``87ed21e`` (DEF
+``656a303e2889``), whose components and signal nets are this layout's.
 
 .. list-table:: Figures of Chakwal-FSD-8D at each grade (runs ``chakwal8d_fast`` and ``chakwal8d``)
    :header-rows: 1
@@ -1385,8 +1386,9 @@ Runs behind the figures
 -----------------------
 
 The layout is built from the RTL with the mends of the design review's rows
-RF-1 to RF-4, against the fast grade's constraints. Its DEF
-(``build/chakwal/final.def``) has the sha256 ``b71445b28b49``. The sign-off
+RF-1 to RF-4, against the fast grade's constraints, with the ring's
+TopMetal2 sides 5 um apart. Its DEF (``build/chakwal/final.def``) has the
+sha256 ``ee6c5172dd01``. The sign-off
 runs below judge that layout and its GDS, one at each grade, and every
 figure above comes from them unless another source is named.
 
@@ -1399,14 +1401,14 @@ figure above comes from them unless another source is named.
    * - ``chakwal_fast``
      - sign-off of configuration ``chakwal_fast`` (fast grade, 6.956 ns) on
        the layout, then the project's own checks at that grade
-     - SIGNOFF PASS with 29 checks, own checks passed, 1,403 s of sign-off
+     - SIGNOFF PASS with 29 checks, own checks passed, 3,299 s of sign-off
    * - ``chakwal``
      - sign-off of configuration ``chakwal`` (standard grade, 8.695 ns) on
        the same layout, then the project's own checks at that grade
-     - SIGNOFF PASS with 29 checks, own checks passed, 1,392 s of sign-off
+     - SIGNOFF PASS with 29 checks, own checks passed, 3,298 s of sign-off
 
 Both runs come from ``make signoff SIGNOFF_FLAGS=--record`` in the working
-tree at commit ``87ed21e``, without the release bars. Every own check passed
+tree at commit ``f4982df``, without the release bars. Every own check passed
 in both configurations: current density, clock trunk, tag latency,
 utilization, floorplan and spares, four-state, BIST fault and scan shift. No
 release run of this layout has been made. The excerpts in
@@ -1420,5 +1422,7 @@ are read from the layout's ``build/chakwal/final.def``, the bank clock leads
 and the number of the ready capture's clock delay cells from the clock-tree
 log of the same layout in ``build/flow``, and the placed cells per spare
 region from its placement log. The paths between the clock domains in scan
-shift come from ``make shift-crossings`` on the same layout
-(``build/reports/chakwal/shift_crossings.txt``).
+shift come from ``make shift-crossings`` on the layout of commit
+``87ed21e`` (DEF ``b71445b28b49``, ``build/reports/chakwal/shift_crossings.txt``),
+whose components and signal nets are this layout's. Only the core ring and
+its pad straps differ (``runs/ring_spacing.rst``).

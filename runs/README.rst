@@ -616,3 +616,21 @@ pushed; the last one's sources landed as ``f4469a3`` to ``f3861d2``
      - 0
      - 0
      - 537,950
+   * - ``ring_spacing``, Chakwal-FSD
+     - ``f4982df``, working tree
+     - ``make signoff SIGNOFF_FLAGS=--record`` (DEF ``ee6c5172dd01``, ring's TopMetal2 sides 5 um apart): ``SIGNOFF PASS`` in ``chakwal_fast`` and ``chakwal``, 29 checks each; own checks pass; record figures unchanged
+     - +0.458 at 143.75 MHz, +2.197 at 115 MHz
+     - 0
+     - +0.108 (shift, fast)
+     - 0
+     - 0
+     - 602,299
+   * - ``ring_spacing``, Chakwal-FSD-8D
+     - ``f4982df``, working tree
+     - ``make signoff PRODUCT=chakwal8d SIGNOFF_FLAGS=--record`` (DEF ``fc78d47a4ef0``): ``SIGNOFF PASS`` in ``chakwal8d_fast`` and ``chakwal8d``, 29 checks each; own checks pass; record figures unchanged
+     - +0.342 at 143.75 MHz, +2.081 at 115 MHz
+     - 0
+     - +0.108 (func, fast)
+     - 0
+     - 0
+     - 615,782

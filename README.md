@@ -41,9 +41,14 @@ the east registers' own edge, and hold between the in-phase clock pads in
 scan shift. Each product was laid out again and signed off with `make
 signoff SIGNOFF_FLAGS=--record` in both configurations: **SIGNOFF PASS** in
 all six, 29 checks each, with the own checks passing (`runs/rtl_faults.rst`).
-The first table below gives those figures. These runs were made in the
-working tree and without the release bars; no release run has been made of
-the new layouts yet. All three dies carry seal ring and fill, 60 signal
+The core ring's TopMetal2 sides were then drawn 5 um apart instead of 3 um,
+as the kit's wide-line rule TM2.bR asks, which moved only the ring, the
+mesh ends and the pad straps. Chakwal-FSD and Chakwal-FSD-8D were signed
+off again on those layouts, with SIGNOFF PASS in all four configurations
+and the own checks passing (`runs/ring_spacing.rst`); Chakwal-FSD-6's new
+layout has not been signed off yet. The first table below gives those
+figures. These runs were made in the working tree and without the release
+bars; no release run has been made of the new layouts yet. All three dies carry seal ring and fill, 60 signal
 pads and ten supply pairs.
 
 Release 2.2 is commit `8e5e639`. Its release run for Chakwal-FSD-8D,
@@ -66,12 +71,13 @@ and release 1.0 at `db77c81`.
 
 ### All three products at the head
 
-The figures come from the `--record` sign-off runs of the head's layouts,
-each grade followed by the own checks (`runs/rtl_faults.rst`): sign-off
-in the working tree at `87ed21e` for Chakwal-FSD and Chakwal-FSD-8D and at
-`e3b8a98` for Chakwal-FSD-6, whose grid and hold ECO margin changed after
-its first runs missed the current-density limit and the hold target. Slack
-is at the slow corner, hold at every corner, both in both modes.
+The figures come from the `--record` sign-off runs of the layouts, each
+grade followed by the own checks: sign-off in the working tree at `f4982df`
+for Chakwal-FSD and Chakwal-FSD-8D (`runs/ring_spacing.rst`), and at
+`e3b8a98` for Chakwal-FSD-6 (`runs/rtl_faults.rst`), on its layout before
+the ring change (DEF `2617393c3031`), which has the same cells and signal
+wiring as the head's (DEF `32a5998c6274`). Slack is at the slow corner,
+hold at every corner, both in both modes.
 
 | target | specification | Chakwal-FSD, fast grade | Chakwal-FSD, 115 MHz | Chakwal-FSD-6, fast grade | Chakwal-FSD-6, 115 MHz | Chakwal-FSD-8D, fast grade | Chakwal-FSD-8D, 115 MHz |
 |---|---|---|---|---|---|---|---|
@@ -86,7 +92,7 @@ is at the slow corner, hold at every corner, both in both modes.
 | DRC and LVS | no violation, no waiver | 0, LVS clean | the same GDS | 0, LVS clean | the same GDS | 0, LVS clean | the same GDS |
 | mutants, coverage of the own bench | at least 26/30, 14/20; 90% | 29/30, 19/20; 99.8% / 98.5% | | 29/30, 18/20 (19/20 in release 2.1); 99.8% / 98.5% | | 29/30, 19/20; 99.8% / 98.5% | |
 | logic cells, hold ECO cells | as released | 19,931 (5,766 registers); 633 | | 17,845 (5,133 registers); 759 | | 20,348 (5,775 registers); 594 | |
-| layout | | DEF `b71445b28b49` | | DEF `2617393c3031` | | DEF `656a303e2889` | |
+| layout | | DEF `ee6c5172dd01` | | DEF `2617393c3031` (head: `32a5998c6274`, not signed off) | | DEF `fc78d47a4ef0` | |
 
 ### Chakwal-FSD-8D, release 2.2
 
@@ -243,12 +249,27 @@ Closed at the head (design review, rows RF-1 to RF-4; `runs/rtl_faults.rst`):
   rail in the correlator (`CORE_STRAP_PITCH`), and its hold ECO margin is
   0.16 ns, since sign-off read its shift-mode cross-domain paths 0.046 ns
   lower than the ECO did and its second layout held only +0.084 ns there.
+- The core ring's TopMetal2 sides are 5 um apart, since the kit's rule
+  TM2.bR asks 5 um beside a line wider than 5 um over a run of more than
+  50 um, and the 3 um gap gave two markers on Chakwal-FSD at (1104.00,
+  342.38) and (1104.00, 2980.24). The grid script is shared, so every
+  product's ring changed; cells and signal wiring did not
+  (`runs/ring_spacing.rst`).
 
 Open, weak or not run at the head:
 
+- Chakwal-FSD-6's layout with the new ring spacing (DEF `32a5998c6274`)
+  has not been signed off; its figures are those of the previous layout.
+- `make wide-spacing`, which measures the kit's TM2.bR on TopMetal2
+  supply wires because neither sign-off's DRC nor the kit's deck as
+  installed reports it, fails on every product on the three fingers of
+  the north and south `VDD` pad straps, 3 um apart over 54.76 and
+  57.38 um, which are slots inside one `VDD` shape in the GDS
+  (`runs/ring_spacing.rst`).
+- The kit's extra DRC rules were not run on the new layouts; one run was
+  ended by the out-of-memory killer and one stopped for time.
 - No release run (`--release`, clean clone beside the locked files) was
-  made of the new layouts, and the kit's extra DRC rules and the strict
-  antenna deck were not run on them.
+  made of the new layouts, and the strict antenna deck was not run on them.
 - The shift mode's hold cells on the FIFO words lengthen the core path
   from the read pointer through the FIFO mux: in Chakwal-FSD-8D and
   Chakwal-FSD-6 it is the worst setup path at the fast grade, +0.342 ns and
@@ -655,6 +676,7 @@ and the step that each runs.
 | `make own-checks SIGNOFF_NAME=...` | the project's own checks of one grade's sign-off output |
 | `make views` | the hand-off views in `build/views` (`build/views6` for the derivative): GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make deck-layout`, then `make extra-rules` and `make strict-antenna` | the kit's extra DRC rules and the strict antenna deck on a copy of the hand-off layout; run them after sign-off, since beside it they ran out of memory |
+| `make wide-spacing` | the kit's TopMetal2 wide-line spacing TM2.bR on the hand-off database's supply wires (`WIDE_SPACING_ODB=` for another layout) |
 | `make hold-cells`, `make hold-correlation`, `make decap-figures` | the records' tables: hold cells by endpoint class, the flow's hold slack against sign-off's, and the decap cells' capacitance and leakage |
 | `make handoff-excerpts SIGNOFF_NAME=...` | short excerpts of one grade's sign-off and own-check reports |
 | `make bench-counts` | the bench at counts 6 to 10 of four-frame buffers and at eight deep buffers, each at both core periods |
